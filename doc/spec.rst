@@ -1,0 +1,249 @@
+Elbeuf-ISPR specification
+=========================
+
+Elbeuf-ISPR computes the true reconstructed cost of VVC intra sub-partition
+(ISP) coding for 16x16 luma CUs. A candidate is one CU with one intra mode and
+one split. A horizontal split gives four 16x4 pieces and a vertical split four
+4x16 pieces. Each piece is predicted from the reconstruction of the piece
+before it, so one candidate alone would leave the loop idle most of the time.
+We keep eight contexts in flight and interleave their pieces through one
+shared loop. Every piece is predicted, transformed, quantized, dequantized,
+inverse transformed and reconstructed, and the engine returns levels,
+reconstructed samples and the SSD distortion of each candidate.
+
+The block is hardened in ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C),
+and the chip places four copies in a row. What is seen at the ports and
+registers is given in *Elbeuf-ISPR interface*. The arithmetic of every stage
+is given in *Elbeuf-ISPR processing algorithm*, and the C model in ``model/``
+is its executable form. LFNST, dependent quantization, transform skip and
+multiple reference lines are off.
+
+Lanes and throughput
+--------------------
+
+``LANES`` in ``ispr_pkg`` is the number of samples every loop stage handles
+in a cycle, 2 or 4. A piece has 64 samples, so it occupies each stage for a
+piece time of 64 / LANES cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4 lanes
+     - 2 lanes
+   * - piece time
+     - 16 cycles
+     - 32 cycles
+   * - candidate time
+     - 64 cycles
+     - 128 cycles
+   * - loop bound, issue to write-back
+     - 128 cycles
+     - 256 cycles
+
+2160p60 with eight candidates per 16x16 CU needs 3840 x 2160 x 60 / 256 x 8
+= 15.55 million candidates a second, or 64.3 cycles per candidate at 1 GHz,
+and four instances share 8K60. The sustained cycles per candidate times LANES
+must therefore stay at or below 257.
+
+Eight contexts and a loop shorter than eight piece times mean that a
+context's next piece is ready when its turn comes, so at full load the loop
+issues a piece every piece time.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - feeder port
+     - ``ispr_feeder``
+     - west and east skid stages, address decode, local FIFO, legality checks
+       of source, reference and seal words, SRAM writes, commands and seals
+       to the scheduler
+   * - AXI4-Lite slave
+     - ``ispr_axi``
+     - QP registers (``aclk``), status and sticky error bits (``clk``), clear
+       handshake
+   * - slot scheduler
+     - ``ispr_sched``
+     - bank ownership, pending and running contexts, issue, loop bound check
+   * - reference store
+     - ``ispr_ref``
+     - reference SRAM reads and writes, write-port arbitration, piece fetch
+   * - intra predictor
+     - ``ispr_pred``
+     - reference substitution, planar, DC, angular with wide angles, PDPC
+   * - residual
+     - ``ispr_resid``
+     - source read, subtraction, writes into both delay SRAMs
+   * - forward transform
+     - ``ispr_fdst``
+     - rows then columns, 16- or 4-point DST-VII, double-buffered transpose
+   * - quantizer
+     - ``ispr_quant``
+     - scaling with the intra rounding offset, 16-bit level clip
+   * - dequantizer
+     - ``ispr_dequant``
+     - scaling, 16-bit coefficient clip
+   * - inverse transform
+     - ``ispr_idst``
+     - columns then rows, double-buffered transpose
+   * - reconstruction
+     - ``ispr_recon``
+     - prediction plus residual, 10-bit clip, SSD, boundary write-back, level
+       FIFO, result beat assembly
+   * - result port
+     - ``ispr_result``
+     - two-entry output buffer, registered stall
+   * - wrappers
+     - ``ispr_sram_tp64x64``, ``ispr_sram_sp128x64``,
+       ``ispr_sram_tp128x64``, ``ispr_clock_gate``, ``ispr_reset_sync``
+     - the only modules that name kit cells and macros
+
+Loop stream
+~~~~~~~~~~~
+
+Inside the loop a piece travels as a stream of beats. A beat has a valid bit,
+the piece's control (``piece_t`` in ``ispr_pkg``: context, piece, split, mode,
+QP, tag, bank, CU slot and a 3-bit piece sequence number), the beat index
+within the piece, and LANES data values. The beats of one piece are
+contiguous, one a cycle, and every stage passes them on in a fixed number of
+cycles, so a piece arrives at every stage exactly one piece time or more after
+the piece before it. No stage reads a global "current mode" register. A bubble
+is a piece time with valid low, and valid gates every SRAM write, the
+write-back, the SSD accumulator and the result beat.
+
+The data order changes along the loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - order
+     - values
+   * - prediction, residual, inverse output, reconstruction
+     - raster within the piece
+     - 10-bit samples, 11-bit residuals, 16-bit inverse residuals
+   * - forward output, levels, dequantized coefficients
+     - column-major within the piece (position p is column p / H, row p % H)
+     - 16-bit two's complement
+
+A stage that needs a whole row or column before its first output (a 16-point
+pass) sets the timing for the shorter one too. Every pass runs at a fixed
+offset from the first beat of its piece whatever the split, so a 16x4 piece
+followed by a 4x16 piece never asks a pass engine for two pieces at once, and
+each engine asserts that it holds one piece at a time.
+
+Register groups of each loop unit sit behind one ``ispr_clock_gate`` driven
+by the inverse of ``stall``, so the result stall freezes the loop without a
+hold multiplexer on every flop. Feeder-side state (the local FIFO, bank
+ownership, pending commands, the reference write port of the feeder) is
+never behind that gate.
+
+Unit ports
+~~~~~~~~~~
+
+Every unit below has ``clk``, the synchronized ``rst_n`` of its domain
+(active low, used as a synchronous reset), ``scan_en`` for its clock gates,
+and, in the loop, ``stall``.
+
+``ispr_feeder``: ``inst_id``, ``fin_*``, ``fout_*``; source SRAM write
+(``src_wr_en``, ``src_wr_bank``, ``src_wr_addr[6:0]`` = CU slot x 64 + word
+index, ``src_wr_data[63:0]``); reference write request (``fw_valid``,
+``fw_word[7:0]``, ``fw_data[63:0]``, ``fw_ready`` from ``ispr_ref``); command
+(``cmd_valid``, ``cmd_bank``, ``cmd_slot``, ``cmd_ctx``, ``cmd_mode``,
+``cmd_split``, ``cmd_tag``) and seal (``seal_valid``, ``seal_bank``,
+``seal_count0``, ``seal_count1``, ``seal_avail0``, ``seal_avail1``) to the
+scheduler, each a one-cycle pulse; ``bank_engine[1:0]`` from the scheduler;
+error pulses ``err_owned``, ``err_field``, ``err_overflow``. The reference
+word of CU slot s of bank b, index j, is word ``(2b + s) x 18 + j``.
+
+``ispr_sched``: command and seal inputs as above; ``qp[7:0]`` of every
+context from ``ispr_axi`` (QpY, read as a level); issue output
+(``issue_valid``, ``issue_ctl``, ``issue_avail[4:0]``); ``wb_done``,
+``wb_ctx`` from ``ispr_recon`` (a piece's boundary is written);
+``src_done``, ``src_bank`` from ``ispr_resid`` (a candidate has read its last
+source word); ``bank_engine[1:0]``, ``pending[7:0]``, ``running[7:0]`` for
+status; error pulses ``err_pending``, ``err_unsealed``. Issue slots come
+every piece time while ``stall`` is low; a slot goes to the next context in
+round-robin order that runs a candidate and has no piece in flight, else it
+is a bubble. The ``issue_ctl.qp`` field carries Qp'Y = QpY + 12 (0 to 75).
+
+``ispr_ref``: issue input; feeder write request; write-back request
+(``wb_valid``, ``wb_word[7:0]``, ``wb_data[63:0]``, ``wb_ready``); three
+reference SRAM wrappers; the piece's reference to the predictor as a one-cycle
+``ref_valid`` with ``ref_ctl``, ``ref_avail[4:0]``, ``ref_line`` (65 samples:
+corner, above and above-right x = 0 to 31, left and below-left y = 0 to 31)
+and ``ref_boundary`` (16 samples, the context's boundary). A fetch reads only
+the words the piece needs (all 17 line words for piece 0; for a later piece
+the left half of the line, words 9 to 16, with a horizontal split, or the
+upper half, words 0 to 8, with a vertical split, plus the four boundary
+words), so it reads at most 6 words from any SRAM. Write-back wins the write
+port unless ``stall`` is high, when the feeder wins.
+
+``ispr_pred``: reference bundle in; raster beats out (``pred_valid``,
+``pred_ctl``, ``pred_beat``, ``pred_sample[LANES]``).
+
+``ispr_resid``: prediction beats in; source SRAM read (``src_rd_en``,
+``src_rd_bank``, ``src_rd_addr[6:0]``, read data one cycle later); delay SRAM
+write (``dly_wr_en``, ``dly_wr_addr[6:0]`` = ``{seq, word}``,
+``dly_wr_mask[63:0]``, ``dly_pred_data``, ``dly_src_data``); residual beats
+out (``rsd_*``, 11-bit); ``src_done``, ``src_bank``.
+
+``ispr_fdst`` and ``ispr_idst``: beat stream in, beat stream out, 16-bit.
+``ispr_quant`` and ``ispr_dequant``: beat stream in, beat stream out.
+
+``ispr_recon``: inverse residual beats in; level beats in (from
+``ispr_quant``, column-major); delay SRAM read (``dly_rd_en``,
+``dly_rd_addr``, ``dly_pred_q``, ``dly_src_q``); result beat out
+(``out_valid``, ``out_data[159:0]``); write-back request to ``ispr_ref``;
+``wb_done``, ``wb_ctx``.
+
+``ispr_result``: result beat in; ``res_*``; ``stall`` out, registered.
+
+``ispr_axi``: ``aclk`` side AXI4-Lite and QP registers; ``clk`` side status
+levels and error pulses in, sticky error bits, ``qp`` levels out.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size
+     - use
+   * - ``u_ref0``, ``u_ref1``, ``u_ref2``
+     - ``fakeregfile_64x64``, two-port, bit mask
+     - 8.36 x 28.0 um
+     - reference lines and boundaries, word w in SRAM w mod 3 at address w / 3
+   * - ``u_src0``, ``u_src1``
+     - ``fakeram7_128x64``, single-port
+     - 16.72 x 21.6 um
+     - source of bank 0 and bank 1, address CU slot x 64 + word index
+   * - ``u_dly_pred``
+     - ``fakeregfile_128x64``, two-port
+     - 8.36 x 33.6 um
+     - prediction delay, eight pieces deep, address ``{seq, word}``
+   * - ``u_dly_src``
+     - ``fakeregfile_128x64``, two-port
+     - 8.36 x 33.6 um
+     - source delay, eight pieces deep, address ``{seq, word}``
+
+Reference words 0 to 71 hold the four CU slots' lines (slot index 2b + s,
+18 words each, word 17 unused). Words 72 to 119 hold the eight contexts'
+boundaries, 6 words each from ``72 + 6c``, of which the first four are used:
+the 16 samples of the last row (horizontal split) or last column (vertical
+split) of the context's latest piece. Words 120 to 191 are unused.
+
+Every wrapper registers nothing: read data appears one cycle after the read
+enable and holds until the next read. A macro's read and write of one word
+in the same cycle never happen: delay SRAM pointers are eight pieces apart,
+reference lines are read only while their bank is engine-owned and written
+only while it is feeder-owned, and a context's boundary is read only after
+its write-back has finished.
