@@ -76,7 +76,7 @@ Units
      - reference SRAM reads and writes, write-port arbitration, piece fetch
    * - intra predictor
      - ``ispr_pred``
-     - reference substitution, planar, DC, angular with wide angles, PDPC
+     - reference substitution, planar, DC, angular with the 4-tap fC filter, PDPC
    * - residual
      - ``ispr_resid``
      - source read, subtraction, writes into both delay SRAMs

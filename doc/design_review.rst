@@ -1,0 +1,135 @@
+Elbeuf-ISPR design review
+=========================
+
+The plan was reviewed before design work by reviews that had only the
+requirements and the plan, and that worked concrete cases through it. Each
+finding below showed a failing case, was fixed in the plan, and names the
+test or run that must show the fix works. A second reading of the plan added
+the findings DR-13 to DR-16. The last column gives the state as of the run
+named in it; "open" means the covering test is not yet written or not yet
+passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 30
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by, and result
+   * - DR-01
+     - A local word that had to wait sat in the west stage and held the
+       through bus, so one instance with ``res_ready`` low stopped all four.
+     - high
+     - A local FIFO behind the west stage, the bank credit rule, a
+       pending-command register per context, and illegal words dropped with a
+       sticky error bit. The through path waits only on ``fout_ready``.
+     - Bench runs ``stalls`` and ``illegal``, the pair bench run ``held``,
+       ``FIGURE feeder_cycles``, and the FIFO assertion in ``ispr_feeder``.
+       Open.
+   * - DR-02
+     - Pre-substituted reference lines mispredicted every piece after the
+       first at a picture edge.
+     - high
+     - Lines are sent as reconstructed with segment availability in the seal,
+       and the predictor substitutes on each piece's own reference.
+     - Bench run ``edges`` against the C model. Open.
+   * - DR-03
+     - A reset asserting during a handshake left a synchronously reset ready
+       high for one more edge.
+     - high
+     - Every handshake output is ANDed with the asynchronously asserted
+       reset.
+     - Bench run ``resets``. Open.
+   * - DR-04
+     - Synchronous resets never reached flops behind a closed clock gate.
+     - high
+     - ``ispr_clock_gate`` ORs its domain's reset into the enable, and
+       handshake valid flags sit on ungated clocks.
+     - Four-state Icarus simulation and bench run ``resets``. Open.
+   * - DR-05
+     - A split-dependent pass latency made a 16x4 piece and a following 4x16
+       piece collide in a pass engine.
+     - medium
+     - Every pass runs at a fixed offset from its piece's first beat, and each
+       engine asserts that it holds one piece.
+     - Bench run ``alternate`` with the engine assertions. Open.
+   * - DR-06
+     - A QP sampled at piece 0 let a QP written for the next CU reach a
+       running candidate.
+     - medium
+     - The QP is copied into the pending command at acceptance and travels
+       with the candidate.
+     - Bench run ``qp``. Open.
+   * - DR-07
+     - Two CU slots per bank had no rule for one CU per bank, and reference
+       words for a reused slot could overwrite lines still in use.
+     - medium
+     - A bank holds one sealed batch of one or two CUs, with a count per slot.
+     - Bench runs ``banks`` and ``illegal``. Open.
+   * - DR-08
+     - A 1% / 1% IR split left the pair unable to meet 2%.
+     - medium
+     - 0.5% in the block and 1.5% in the pair, bump pitch derived for the
+       pair.
+     - ``signoff run`` ir at both levels. Open.
+   * - DR-09
+     - A one-cycle ``clk`` event between two ``aclk`` samples was lost.
+     - medium
+     - Sticky levels in the ``clk`` domain, read as levels by the AXI slave.
+     - Bench run ``errors``. Open.
+   * - DR-10
+     - The east macro column did not fit a two-lane die.
+     - medium
+     - No edge stack above about 85 um; the source delay moves west and the
+       prediction delay sits low.
+     - The floorplan check in CI. Open.
+   * - DR-11
+     - The area estimate left too little for each logic cell.
+     - low
+     - The estimate is derived from scan flops and a mean gate area until
+       trial synthesis replaces it.
+     - Trial synthesis counts in ``runs/``. Open.
+   * - DR-12
+     - Unpadded lines put up to 8 words of one fetch in one SRAM.
+     - low
+     - Lines padded to 18 words, boundaries to 6, and only needed words
+       fetched, so at most 6 reads per SRAM.
+     - Loop-bound assertion in ``ispr_sched`` and the workload's
+       ``candidate_cycles``. Open.
+   * - DR-13
+     - Two eight-candidate CUs on one bank fill every pending register, and
+       the bank credit rule alone lets the other bank's first command arrive
+       while the register is still full, so the command is dropped and the
+       bank never drains.
+     - high
+     - A second credit rule for the sender: a context's command only when at
+       most one earlier candidate of that context has not returned its last
+       result beat. The engine still drops and flags a command that breaks it.
+     - Bench run ``banks`` (two eight-candidate CUs then the other bank at
+       once). Open.
+   * - DR-14
+     - A long result stall that starts during a boundary write-back kept the
+       reference write port from the feeder, so the local FIFO filled.
+     - high
+     - During a stall the write-back waits and the feeder owns the reference
+       write port; only the loop's own accesses freeze.
+     - Bench run ``stalls`` (long stalls from each write-back cycle during a
+       reference load). Open.
+   * - DR-15
+     - The pair's port buffers had no share of the port budgets, so a block
+       that just closed would fail in the pair.
+     - medium
+     - The block's feeder and result ports are constrained tighter than the
+       specification's budgets by the estimated buffer and wire delay of the
+       pair; the limits are unchanged.
+     - The block's SDC and the pair's flat timing. Open.
+   * - DR-16
+     - An error arriving while its sticky bit was being cleared was erased by
+       the second ``clk`` sample of the same clear.
+     - medium
+     - The ``clk`` domain clears on the rising edge of the clear request for
+       one cycle only, and an event in that cycle wins.
+     - Bench run ``errors`` (an event in each ``clk`` cycle around a clear).
+       Open.

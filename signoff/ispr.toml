@@ -1,0 +1,29 @@
+# Elbeuf-ISPR block
+include = "signoff/ispr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/ispr/base/1_synth.v"
+odb = "build/flow/results/asap7/ispr/base/6_final.odb"
+gds = "build/flow/results/asap7/ispr/base/6_final.gds"
+
+# The kit's views of the three macros; their simulation models are the project's own,
+# because the kit ships none for fakeram7_128x64 and wrong ports for the register files.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
