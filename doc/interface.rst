@@ -408,16 +408,23 @@ Addresses are byte addresses, and bits 1:0 are ignored.
      - 
      - 1:0 ``inst_id``, 7:4 LANES, 31:8 zero
 
-A QP write takes effect when byte strobe 0 is set. A write of a value outside
--12 to 63 is ignored and answered with SLVERR. A read or write of any other
-address returns SLVERR (read data zero) and changes nothing.
+A QP write takes effect when byte strobe 0 is set. The range check reads the
+whole 32-bit write data as a two's complement number, whatever the strobes, so
+a write of a value outside -12 to 63 is ignored and answered with SLVERR; an
+in-range write without strobe 0 is answered with OKAY and changes nothing. A
+write to ``ERROR`` clears bits only when byte strobe 0 is set. A write to
+``STATUS`` or ``ID`` changes nothing and returns SLVERR. A read or write of any
+other address returns SLVERR (read data zero) and changes nothing. ``STATUS``
+shows its levels one ``clk`` cycle late.
 
 Status and error bits live in the ``clk`` domain as sticky levels, and the
 slave reads them as levels. A write of 1 to an error bit sends a clear
 request that stays high for one whole ``aclk`` cycle. The ``clk`` domain acts
 on the rising edge of that request and clears the bit for one ``clk`` cycle
-only. An error event in the same ``clk`` cycle as the clear wins, so an error
-that occurs while its bit is being cleared is kept.
+only. An error event in the same ``clk`` cycle as the clear, or any later
+cycle, wins, so an error that occurs while its bit is being cleared is kept.
+An event in the ``clk`` cycle just before the clear takes effect is cleared
+with the rest, as with any write-1-to-clear register.
 
 Where requests meet
 -------------------
