@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviews that had only the
 requirements and the plan, and that worked concrete cases through it. Each
 finding below showed a failing case, was fixed in the plan, and names the
 test or run that must show the fix works. A second reading of the plan added
-the findings DR-13 to DR-16. The last column gives the state as of the run
+the findings DR-13 to DR-16, and a unit test of the feeder found DR-17. The last column gives the state as of the run
 named in it; "open" means the covering test is not yet written or not yet
 passing.
 
@@ -133,3 +133,14 @@ passing.
        one cycle only, and an event in that cycle wins.
      - Bench run ``errors`` (an event in each ``clk`` cycle around a clear).
        Open.
+   * - DR-17
+     - A burst of one bank's words at the full bus rate to one instance
+       overflowed the four-entry local FIFO, because a reference word held by
+       a write-back is only made up in a cycle with no word for this
+       instance.
+     - high
+     - With three words waiting, the feeder's reference word wins the write
+       port from a write-back to the same SRAM (``fw_urgent``).
+     - Feeder unit test ``make -C tests/unit/control full-rate`` (20 seeds
+       of 40 CUs at 100% of the bus), passing since the fix; the bench's
+       workload run.

@@ -300,8 +300,9 @@ Words for this instance enter a four-entry local FIFO behind the west stage.
 The FIFO drains one word a cycle into the source and reference SRAMs and the
 scheduler. A reference word waits at the head of the FIFO while a boundary
 write-back holds the reference write port, which takes at most 2 of 16
-cycles at four lanes, so the FIFO does not fill under legal traffic at the
-full bus rate. While the result bus is stalled, the write-back waits instead
+cycles at four lanes. Once three words wait, the reference word wins the
+write port from a write-back to the same SRAM, and the write-back waits a
+cycle, so the FIFO does not fill under legal traffic at the full bus rate. While the result bus is stalled, the write-back waits instead
 and the reference write port belongs to the feeder, so a long stall does not
 block a reference load for the other bank.
 

@@ -69,6 +69,7 @@ module ispr
   logic [7:0]  fw_word;
   logic [63:0] fw_data;
   logic        fw_ready;
+  logic        fw_urgent;
   logic        cmd_valid;
   logic        cmd_bank;
   logic        cmd_slot;
@@ -105,6 +106,7 @@ module ispr
     .fw_word     (fw_word),
     .fw_data     (fw_data),
     .fw_ready    (fw_ready),
+    .fw_urgent   (fw_urgent),
     .cmd_valid   (cmd_valid),
     .cmd_bank    (cmd_bank),
     .cmd_slot    (cmd_slot),
@@ -241,6 +243,7 @@ module ispr
     .fw_word     (fw_word),
     .fw_data     (fw_data),
     .fw_ready    (fw_ready),
+    .fw_urgent   (fw_urgent),
     .wb_valid    (wb_valid),
     .wb_word     (wb_word),
     .wb_data     (wb_data),

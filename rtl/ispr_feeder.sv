@@ -28,6 +28,7 @@ module ispr_feeder
   output logic [7:0]           fw_word,
   output logic [63:0]          fw_data,
   input  logic                 fw_ready,
+  output logic                 fw_urgent,
 
   output logic                 cmd_valid,
   output logic                 cmd_bank,
@@ -160,6 +161,10 @@ module ispr_feeder
 
   assign push_request = west_valid & west_local;
   assign ring_empty = ring_count == '0;
+
+  // With three words waiting, a reference word must not lose the write port
+  // again, or a burst at the full bus rate overflows the FIFO.
+  assign fw_urgent = head_valid & (ring_count >= COUNT_BITS'(RING_DEPTH - 1));
   assign fifo_full = head_valid & ring_count == COUNT_BITS'(RING_DEPTH);
   assign head_free = ~head_valid | pop;
 

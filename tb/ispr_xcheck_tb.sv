@@ -71,8 +71,9 @@ module ispr_xcheck_tb;
   always @(negedge clk) begin
     if (checking) begin
       checked = checked + 1;
-      if ($isunknown({fin_ready, fout_valid, res_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
-                      s_axi_arready, s_axi_rvalid, scan_out})) begin
+      // A reduction XOR is unknown when any bit is, and Icarus reports $isunknown of a concatenation wrongly.
+      if ((^{fin_ready, fout_valid, res_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
+             s_axi_arready, s_axi_rvalid, scan_out}) === 1'bx) begin
         unknown = unknown + 1;
         if (unknown < 10) begin
           $display("unknown control output at %0t: fin_ready %b fout_valid %b res_valid %b awready %b wready %b bvalid %b arready %b rvalid %b",

@@ -30,6 +30,7 @@ module feeder_tb;
   logic [7:0]  fw_word;
   logic [63:0] fw_data;
   logic        fw_ready = 1'b0;
+  logic        fw_urgent;
   logic        cmd_valid;
   logic        cmd_bank;
   logic        cmd_slot;
@@ -517,7 +518,7 @@ module feeder_tb;
       end
       offset = cycle % PIECE_BEATS - wb_start;
       #1;
-      fw_ready = !(offset >= 0 && offset < 4 && int'(fw_word) % 3 == offset % 3);
+      fw_ready = fw_urgent || !(offset >= 0 && offset < 4 && int'(fw_word) % 3 == offset % 3);
       #6;
       if (local_queue.size() > max_waiting) begin
         max_waiting = local_queue.size();

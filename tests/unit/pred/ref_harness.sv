@@ -1,0 +1,76 @@
+// ispr_ref with its three reference SRAMs, for the unit test
+module ref_harness
+  import ispr_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         stall,
+  input  logic                         issue_valid,
+  input  piece_t                       issue_ctl,
+  input  logic [4:0]                   issue_avail,
+  input  logic                         fw_valid,
+  input  logic [7:0]                   fw_word,
+  input  logic [63:0]                  fw_data,
+  output logic                         fw_ready,
+  input  logic                         wb_valid,
+  input  logic [7:0]                   wb_word,
+  input  logic [63:0]                  wb_data,
+  output logic                         wb_ready,
+  output logic                         ref_valid,
+  output piece_t                       ref_ctl,
+  output logic [4:0]                   ref_avail,
+  output logic [64:0][SAMPLE_BITS-1:0] ref_line,
+  output logic [15:0][SAMPLE_BITS-1:0] ref_boundary
+);
+
+  logic [2:0]       rd_en;
+  logic [2:0][5:0]  rd_addr;
+  logic [2:0][63:0] rd_data;
+  logic [2:0]       wr_en;
+  logic [2:0][5:0]  wr_addr;
+  logic [2:0][63:0] wr_data;
+
+  ispr_ref u_ref (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .stall       (stall),
+    .scan_en     (1'b0),
+    .issue_valid (issue_valid),
+    .issue_ctl   (issue_ctl),
+    .issue_avail (issue_avail),
+    .fw_valid    (fw_valid),
+    .fw_word     (fw_word),
+    .fw_data     (fw_data),
+    .fw_ready    (fw_ready),
+    .fw_urgent   (1'b0),
+    .wb_valid    (wb_valid),
+    .wb_word     (wb_word),
+    .wb_data     (wb_data),
+    .wb_ready    (wb_ready),
+    .ram_rd_en   (rd_en),
+    .ram_rd_addr (rd_addr),
+    .ram_rd_data (rd_data),
+    .ram_wr_en   (wr_en),
+    .ram_wr_addr (wr_addr),
+    .ram_wr_data (wr_data),
+    .ref_valid   (ref_valid),
+    .ref_ctl     (ref_ctl),
+    .ref_avail   (ref_avail),
+    .ref_line    (ref_line),
+    .ref_boundary(ref_boundary)
+  );
+
+  for (genvar s = 0; s < 3; s++) begin : g_ram
+    ispr_sram_tp64x64 u_ram (
+      .clk    (clk),
+      .rd_en  (rd_en[s]),
+      .rd_addr(rd_addr[s]),
+      .rd_data(rd_data[s]),
+      .wr_en  (wr_en[s]),
+      .wr_addr(wr_addr[s]),
+      .wr_mask({64{1'b1}}),
+      .wr_data(wr_data[s])
+    );
+  end
+
+endmodule
