@@ -7,12 +7,19 @@
     "rtl/ispr_sram_tp64x64.sv",
     "rtl/ispr_sram_sp128x64.sv",
     "rtl/ispr_sram_tp128x64.sv",
+    "rtl/ispr_feeder_skid.sv",
     "rtl/ispr_feeder.sv",
     "rtl/ispr_axi.sv",
     "rtl/ispr_sched.sv",
     "rtl/ispr_ref.sv",
+    "rtl/ispr_pred_subst.sv",
+    "rtl/ispr_pred_lane.sv",
     "rtl/ispr_pred.sv",
     "rtl/ispr_resid.sv",
+    "rtl/ispr_dst_csa.sv",
+    "rtl/ispr_dst_core.sv",
+    "rtl/ispr_dst_pass.sv",
+    "rtl/ispr_dst_transpose.sv",
     "rtl/ispr_fdst.sv",
     "rtl/ispr_quant.sv",
     "rtl/ispr_dequant.sv",
