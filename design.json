@@ -17,6 +17,7 @@
     "rtl/ispr_pred.sv",
     "rtl/ispr_resid.sv",
     "rtl/ispr_dst_csa.sv",
+    "rtl/ispr_dst_adder.sv",
     "rtl/ispr_dst_core.sv",
     "rtl/ispr_dst_pass.sv",
     "rtl/ispr_dst_transpose.sv",
@@ -76,13 +77,15 @@
       "+test=illegal",
       "+test=banks",
       "+test=qp",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=errors",
-      "+test=mixed"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "model/ispr_model.c",
+  "model": "model/ispr_model.h",
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_128x64",
@@ -92,7 +95,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/ispr.sdc"
+      "constraints/ispr_func.sdc",
+      "constraints/ispr_shift.sdc"
     ]
   },
   "goal": {

@@ -17,6 +17,7 @@
     "rtl/ispr_pred.sv",
     "rtl/ispr_resid.sv",
     "rtl/ispr_dst_csa.sv",
+    "rtl/ispr_dst_adder.sv",
     "rtl/ispr_dst_core.sv",
     "rtl/ispr_dst_pass.sv",
     "rtl/ispr_dst_transpose.sv",
@@ -69,12 +70,13 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=pair",
-      "+test=held"
-    ]
+      "+test=both",
+      "+test=hold"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "model/ispr_model.c",
+  "model": "model/ispr_model.h",
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_128x64",

@@ -71,6 +71,7 @@ module ispr
   logic        fw_ready;
   logic        fw_urgent;
   logic        cmd_valid;
+  logic        cmd_bad;
   logic        cmd_bank;
   logic        cmd_slot;
   logic [2:0]  cmd_ctx;
@@ -108,6 +109,7 @@ module ispr
     .fw_ready    (fw_ready),
     .fw_urgent   (fw_urgent),
     .cmd_valid   (cmd_valid),
+    .cmd_bad     (cmd_bad),
     .cmd_bank    (cmd_bank),
     .cmd_slot    (cmd_slot),
     .cmd_ctx     (cmd_ctx),
@@ -133,12 +135,13 @@ module ispr
   logic              stall;
   logic              err_pending;
   logic              err_unsealed;
+  logic              err_field_command;
   logic [ERRORS-1:0] err_event;
 
   assign err_event[ERR_OWNED] = err_owned;
   assign err_event[ERR_PENDING] = err_pending;
   assign err_event[ERR_UNSEALED] = err_unsealed;
-  assign err_event[ERR_FIELD] = err_field;
+  assign err_event[ERR_FIELD] = err_field | err_field_command;
   assign err_event[ERR_OVERFLOW] = err_overflow;
 
   ispr_axi u_axi (
@@ -187,6 +190,7 @@ module ispr
     .stall       (stall),
     .scan_en     (scan_en),
     .cmd_valid   (cmd_valid),
+    .cmd_bad     (cmd_bad),
     .cmd_bank    (cmd_bank),
     .cmd_slot    (cmd_slot),
     .cmd_ctx     (cmd_ctx),
@@ -211,7 +215,8 @@ module ispr
     .pending     (pending),
     .running     (running),
     .err_pending (err_pending),
-    .err_unsealed(err_unsealed)
+    .err_unsealed(err_unsealed),
+    .err_field   (err_field_command)
   );
 
   // reference store and its SRAMs

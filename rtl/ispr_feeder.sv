@@ -31,6 +31,7 @@ module ispr_feeder
   output logic                 fw_urgent,
 
   output logic                 cmd_valid,
+  output logic                 cmd_bad,
   output logic                 cmd_bank,
   output logic                 cmd_slot,
   output logic [2:0]           cmd_ctx,
@@ -230,7 +231,8 @@ module ispr_feeder
   assign src_wr_addr = {head.slot, head.header[5:0]};
   assign src_wr_data = head.payload;
 
-  assign cmd_valid = head_command & ~head.field_bad;
+  assign cmd_valid = head_command;
+  assign cmd_bad = head.field_bad;
   assign cmd_bank = head.bank;
   assign cmd_slot = head.slot;
   assign cmd_ctx = head.header[F_CTX_LO-F_INDEX_LO+:3];
@@ -253,7 +255,7 @@ module ispr_feeder
       err_overflow <= 1'b0;
     end else begin
       err_owned <= (head_source | head_reference | head_seal) & owned;
-      err_field <= (head_reference & ~owned | head_command) & head.field_bad;
+      err_field <= head_reference & ~owned & head.field_bad;
       err_overflow <= overflow;
     end
   end

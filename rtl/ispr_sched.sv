@@ -13,6 +13,7 @@ module ispr_sched
   input  logic                       scan_en,
 
   input  logic                       cmd_valid,
+  input  logic                       cmd_bad,
   input  logic                       cmd_bank,
   input  logic                       cmd_slot,
   input  logic [2:0]                 cmd_ctx,
@@ -42,7 +43,8 @@ module ispr_sched
   output logic [CONTEXTS-1:0]        pending,
   output logic [CONTEXTS-1:0]        running,
   output logic                       err_pending,
-  output logic                       err_unsealed
+  output logic                       err_unsealed,
+  output logic                       err_field
 );
 
   localparam int LOOP_BOUND = 8 * PIECE_BEATS;
@@ -97,7 +99,9 @@ module ispr_sched
   // The pending register is free again in a cycle where it moves to running.
   assign cmd_pending_full = pend_valid[cmd_ctx] & run_valid[cmd_ctx];
   assign cmd_unsealed = ~engine[cmd_bank] | cmd_allowed == 4'd0;
-  assign cmd_accept = cmd_valid & ~cmd_pending_full & ~cmd_unsealed;
+  // A full pending register, then an unsealed slot, then a bad mode: the first
+  // rule a command breaks names its error.
+  assign cmd_accept = cmd_valid & ~cmd_pending_full & ~cmd_unsealed & ~cmd_bad;
 
   assign cmd_cand.bank = cmd_bank;
   assign cmd_cand.slot = cmd_slot;
@@ -110,9 +114,11 @@ module ispr_sched
     if (!rst_n) begin
       err_pending <= 1'b0;
       err_unsealed <= 1'b0;
+      err_field <= 1'b0;
     end else begin
       err_pending <= cmd_valid & cmd_pending_full;
       err_unsealed <= cmd_valid & ~cmd_pending_full & cmd_unsealed;
+      err_field <= cmd_valid & ~cmd_pending_full & ~cmd_unsealed & cmd_bad;
     end
   end
 

@@ -47,6 +47,7 @@ module feeder_tb;
   logic [1:0]  bank_engine = '0;
   logic        err_owned;
   logic        err_field;
+  logic        cmd_bad;
   logic        err_overflow;
 
   assign inst_id = 2'(local_id);
@@ -141,7 +142,7 @@ module feeder_tb;
     case (kind)
       KIND_SOURCE:    expected = owned_model[bank] ? "owned" : "source";
       KIND_REFERENCE: expected = owned_model[bank] ? "owned" : (w[68:64] > 16) ? "field" : "reference";
-      KIND_COMMAND:   expected = (w[73:67] > 66) ? "field" : "command";
+      KIND_COMMAND:   expected = "command";
       default:        expected = owned_model[bank] ? "owned" : "seal";
     endcase
     count_by_event[expected]++;
@@ -163,7 +164,7 @@ module feeder_tb;
       end
       "command": begin
         if (cmd_bank !== bank || cmd_slot !== slot || cmd_ctx !== w[66:64] || cmd_mode !== w[73:67] ||
-            cmd_split !== w[74] || cmd_tag !== w[82:75]) begin
+            cmd_split !== w[74] || cmd_tag !== w[82:75] || cmd_bad !== (w[73:67] > 66)) begin
           fail($sformatf("command fields wrong for word %h", w));
         end
       end

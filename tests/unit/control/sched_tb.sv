@@ -18,6 +18,7 @@ module sched_tb;
   logic                     stall = 1'b0;
   logic                     scan_en = 1'b0;
   logic                     cmd_valid = 1'b0;
+  logic                     cmd_bad = 1'b0;
   logic                     cmd_bank = 1'b0;
   logic                     cmd_slot = 1'b0;
   logic [2:0]               cmd_ctx = '0;
@@ -43,6 +44,7 @@ module sched_tb;
   logic [CONTEXTS-1:0]      running;
   logic                     err_pending;
   logic                     err_unsealed;
+  logic                     err_field;
 
   ispr_sched dut (.*);
 
