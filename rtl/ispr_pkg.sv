@@ -2,7 +2,7 @@
 package ispr_pkg;
 
   // datapath width, 2 or 4 samples a cycle
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // piece geometry
   localparam int PIECE_SAMPLES = 64;

@@ -119,12 +119,20 @@
     end
   endtask
 
-  // inputs reach the pins a twentieth of a period after each drive point
+  // Inputs reach the pins a twentieth of a period after each drive point.
+  // Both resets fall at the start, before the first clock edge, so the
+  // synchronizers clear even from a random power-up state.
   initial begin
     copy_pins();
+    pin_rst_n = 1'b1;
+    pin_aresetn = 1'b1;
     forever begin
       #(period_ns / 20);
       copy_pins();
+      if ($realtime < 2.0 * period_ns) begin
+        pin_rst_n = 1'b0;
+        pin_aresetn = 1'b0;
+      end
     end
   end
   logic [7:0] scan_out;
