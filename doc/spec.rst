@@ -247,3 +247,158 @@ in the same cycle never happen: delay SRAM pointers are eight pieces apart,
 reference lines are read only while their bank is engine-owned and written
 only while it is feeder-owned, and a context's boundary is read only after
 its write-back has finished.
+
+Loop latency
+------------
+
+The table gives the cycle at which each unit sees beat 0 of a piece, counted
+from the issue (cycle 0), at two lanes (the built value) and at four. Every
+figure is the unit's ``LATENCY`` localparam, and a piece's beats follow beat
+0 one a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - unit latency, 2 lanes
+     - beat 0 at, 2 lanes
+     - beat 0 at, 4 lanes
+   * - reference fetch (at most 6 reads per SRAM)
+     - 8
+     - 8
+     - 8
+   * - prediction
+     - 9
+     - 17
+     - 17
+   * - residual, source read
+     - 2
+     - 19
+     - 19
+   * - forward transform, both passes and the transpose
+     - 16 / LANES + PIECE_BEATS + 6 = 46
+     - 65
+     - 45
+   * - quantizer
+     - 4
+     - 69
+     - 49
+   * - dequantizer
+     - 4
+     - 73
+     - 53
+   * - inverse transform
+     - 46
+     - 119
+     - 79
+   * - reconstruction
+     - 6
+     - 125
+     - 84
+   * - last boundary word written
+     -
+     - about 154
+     - about 98
+
+The last write-back ends about 154 cycles after the issue at two lanes, 60%
+of the 256-cycle bound, and about 98 of 128 at four lanes. The unit benches
+measured 137 and 81 cycles from prediction beat 0 to ``wb_done``. The
+scheduler asserts the bound on every piece. Each transform is a full piece
+time longer than the plan's estimate, because its second pass starts only
+after the first pass has written the whole piece into the transpose.
+
+Clocking
+--------
+
+``clk`` (1.0 GHz) and ``aclk`` (500 MHz) come from one source, with every
+``aclk`` rising edge on a ``clk`` rising edge. They are timed together, and
+the few paths between them (QP levels into the scheduler, status and error
+levels into the AXI read multiplexer, the clear request into the ``clk``
+domain) are ordinary single-cycle paths of 1 ns. There are no synchronizers
+on data. Clock trees must hold insertion delay to 350 ps and skew to 80 ps
+over the registers of both clocks together, so abutted instances see the same
+edge and the feeder's 500 ps budgets hold from instance to instance. In scan
+shift both clocks run at 200 MHz in phase, with ``test_mode`` high.
+
+The result stall and every other enable of a register group is a clock gate
+(``ICGx1`` with its test enable on ``scan_en``). Gates written in the RTL
+(``ispr_clock_gate``, one per loop unit, driven by the inverse of ``stall``)
+OR their domain's reset into the enable. Synthesis adds gates for the
+remaining enable registers, but only for registers whose reset acts under
+the enable, so a reset always reaches a gated register.
+
+Resets
+------
+
+Each domain has one asynchronous reset pin, asserted asynchronously and
+released through its own ``ispr_reset_sync`` (two flops). All other flops
+take the synchronized reset as a synchronous reset, because ASAP7's scan flops
+have none. The synchronizer's output falls at once with the pin, so every
+synchronously reset flop sees at least two reset edges whatever the pin's
+length, and clock gates are open while the reset is low. Pipeline valid bits
+are reset directly, so nothing needs flushing. Handshake outputs are ANDed
+with the synchronizer's output, so they fall in the same instant as the pin.
+
+The minimum length is four cycles of the domain's own clock with the clock
+running (4 ns for ``rst_n``, 8 ns for ``aresetn``). Two cycles are taken by
+the synchronizer's release. The other two cover the clear-request edge
+detector, which samples an ``aclk`` register in the ``clk`` domain, and the
+feeder source upstream, which shares ``rst_n`` and must see it for at least
+one of its own edges. A reset of one domain alone leaves the other domain
+running: ``rst_n`` alone keeps the QP registers and the AXI slave, and
+``aresetn`` alone keeps every candidate, pending command and error bit.
+
+Floorplan
+---------
+
+The block is a rectangle 1.5 times as tall as wide. Its core is sized at the
+floorplan stage for 56% utilization of standard cells (after the scan swap),
+taps and macros, so the side is ``sqrt((cells + taps + macros) / 0.56 / 1.5)``.
+The macros take 1,986 um2: 3 x 8.36 x 28.0 (reference), 2 x 16.72 x 21.6
+(source) and 2 x 8.36 x 33.6 (delay). The trial figures at each lane count are
+in the run records, and the size is fixed at RTL freeze.
+
+The data flow runs from the feeder at the top to the result pins at the
+bottom. The feeder pins sit in a band of the west and east edges that no
+macro covers, at identical offsets given by the committed pin-order file
+``flow/ispr.pins``. The west column holds ``u_src0``, ``u_src1`` and
+``u_dly_src``, mirrored (MY) so their pins face east into the core, next to
+the west stage and the residual unit that reads and writes them. The east
+column holds ``u_ref0`` to ``u_ref2`` in R0 with their pins facing west, next
+to the east stage, which the crossing passes anyway. ``u_dly_pred`` sits low
+on the west side beside reconstruction. AXI, clocks, resets, ``inst_id`` and
+scan pins are on the north edge, and the result bus on the south edge.
+Signals route on M1 to M7. The grid has M1 and M2 rails and straps on M5, M6
+and M7, and the block's supply pins are M8 straps, which the pair feeds from
+its M9 grid.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - specification
+     - block constraint
+     - reason
+   * - feeder input and output delay
+     - 500 ps
+     - 530 ps
+     - the pair's port buffer and 20 um of wire take about 30 ps at SS
+   * - result output delay
+     - 550 ps
+     - 580 ps
+     - the same port buffer
+   * - AXI input and output delay
+     - 900 ps
+     - 930 ps
+     - the same port buffer
+   * - on-chip variation
+     - 5%
+     - 5% on cells and nets, 10% on the macros
+     - the macros have only a typical view
+   * - IR drop
+     - 2% in all
+     - 0.5% in the block, 1.5% in the pair
+     - the drops add, and the pair's grid carries the macros' current
