@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF ?= signoff
 
-.PHONY: all model cases selftest bench bench-ispr bench-pair xcheck early ci signoff clean
+.PHONY: all model cases selftest bench bench-ispr bench-pair mutants xcheck early early-ispr early-pair units ci clean
 
 all: ci
 
@@ -31,7 +31,31 @@ bench-pair:
 xcheck:
 	scripts/xcheck.sh $(BUILD)/xcheck
 
+# mutants of the RTL against the bench
+mutants:
+	$(SIGNOFF) run signoff/ispr.toml --only mutants --out $(BUILD)/signoff/mutants
+
+# unit benches
+units:
+	$(MAKE) -C tests/unit/control
+	$(MAKE) -C tests/unit/axi
+	$(MAKE) -C tests/unit/pred
+	$(MAKE) -C tests/unit/dst
+	tests/unit/datapath/run.sh
+
 include flow/flow.mk
+-include flow/pair/pair.mk
+
+# constraints and taps of every level before routing
+early: early-ispr early-pair
+
+early-pair: pair_early
+
+early-ispr: place
+	$(SIGNOFF) run signoff/ispr.toml --early $(FLOW_STAGES)/placed.odb --out $(BUILD)/signoff/early-ispr
+
+# continuous integration: the README's test command
+ci: selftest bench xcheck place_timing floorplan_check early
 
 clean:
 	rm -rf $(BUILD)/*
