@@ -7,7 +7,9 @@ finding below showed a failing case, was fixed in the plan, and names the
 test or run that must show the fix works. A second reading of the plan added
 the findings DR-13 to DR-16, and a unit test of the feeder found DR-17. The last column gives the state as of the run
 named in it; "open" means the covering test is not yet written or not yet
-passing.
+passing. "Passes" refers to ``signoff run signoff/ispr.toml --only
+lock,design,bench`` at commit 22b4b0c (LANES = 2), in which all twelve bench
+runs passed, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -27,47 +29,50 @@ passing.
        sticky error bit. The through path waits only on ``fout_ready``.
      - Bench runs ``stalls`` and ``illegal``, the pair bench run ``held``,
        ``FIGURE feeder_cycles``, and the FIFO assertion in ``ispr_feeder``.
-       Open.
+       Passes (``feeder_cycles`` 2); the pair bench run ``hold`` passes in
+       ``signoff run signoff/ispr_pair.toml --only lock,design,bench``.
    * - DR-02
      - Pre-substituted reference lines mispredicted every piece after the
        first at a picture edge.
      - high
      - Lines are sent as reconstructed with segment availability in the seal,
        and the predictor substitutes on each piece's own reference.
-     - Bench run ``edges`` against the C model. Open.
+     - Bench run ``edges`` against the C model. Passes (160 candidates,
+       bit-exact).
    * - DR-03
      - A reset asserting during a handshake left a synchronously reset ready
        high for one more edge.
      - high
      - Every handshake output is ANDed with the asynchronously asserted
        reset.
-     - Bench run ``resets``. Open.
+     - Bench run ``resets``. Passes.
    * - DR-04
      - Synchronous resets never reached flops behind a closed clock gate.
      - high
      - ``ispr_clock_gate`` ORs its domain's reset into the enable, and
        handshake valid flags sit on ungated clocks.
-     - Four-state Icarus simulation and bench run ``resets``. Open.
+     - Bench run ``resets`` passes. The four-state Icarus simulation is
+       open: Icarus does not yet compile the predictor.
    * - DR-05
      - A split-dependent pass latency made a 16x4 piece and a following 4x16
        piece collide in a pass engine.
      - medium
      - Every pass runs at a fixed offset from its piece's first beat, and each
        engine asserts that it holds one piece.
-     - Bench run ``alternate`` with the engine assertions. Open.
+     - Bench run ``alternate`` with the engine assertions. Passes.
    * - DR-06
      - A QP sampled at piece 0 let a QP written for the next CU reach a
        running candidate.
      - medium
      - The QP is copied into the pending command at acceptance and travels
        with the candidate.
-     - Bench run ``qp``. Open.
+     - Bench run ``qp``. Passes.
    * - DR-07
      - Two CU slots per bank had no rule for one CU per bank, and reference
        words for a reused slot could overwrite lines still in use.
      - medium
      - A bank holds one sealed batch of one or two CUs, with a count per slot.
-     - Bench runs ``banks`` and ``illegal``. Open.
+     - Bench runs ``banks`` and ``illegal``. Pass.
    * - DR-08
      - A 1% / 1% IR split left the pair unable to meet 2%.
      - medium
@@ -78,7 +83,7 @@ passing.
      - A one-cycle ``clk`` event between two ``aclk`` samples was lost.
      - medium
      - Sticky levels in the ``clk`` domain, read as levels by the AXI slave.
-     - Bench run ``errors``. Open.
+     - Bench run ``errors``. Passes.
    * - DR-10
      - The east macro column did not fit a two-lane die.
      - medium
@@ -90,14 +95,16 @@ passing.
      - low
      - The estimate is derived from scan flops and a mean gate area until
        trial synthesis replaces it.
-     - Trial synthesis counts in ``runs/``. Open.
+     - Trial synthesis counts in ``runs/``: 98,978 cells at two lanes,
+       twice the estimate (run record *Trial synthesis at four and two
+       lanes*). Done; the estimate was low.
    * - DR-12
      - Unpadded lines put up to 8 words of one fetch in one SRAM.
      - low
      - Lines padded to 18 words, boundaries to 6, and only needed words
        fetched, so at most 6 reads per SRAM.
      - Loop-bound assertion in ``ispr_sched`` and the workload's
-       ``candidate_cycles``. Open.
+       ``candidate_cycles``. Pass (128 cycles a candidate at two lanes).
    * - DR-13
      - Two eight-candidate CUs on one bank fill every pending register, and
        the bank credit rule alone lets the other bank's first command arrive
@@ -108,7 +115,7 @@ passing.
        most one earlier candidate of that context has not returned its last
        result beat. The engine still drops and flags a command that breaks it.
      - Bench run ``banks`` (two eight-candidate CUs then the other bank at
-       once). Open.
+       once). Passes.
    * - DR-14
      - A long result stall that starts during a boundary write-back kept the
        reference write port from the feeder, so the local FIFO filled.
@@ -116,7 +123,7 @@ passing.
      - During a stall the write-back waits and the feeder owns the reference
        write port; only the loop's own accesses freeze.
      - Bench run ``stalls`` (long stalls from each write-back cycle during a
-       reference load). Open.
+       reference load). Passes.
    * - DR-15
      - The pair's port buffers had no share of the port budgets, so a block
        that just closed would fail in the pair.
@@ -124,7 +131,8 @@ passing.
      - The block's feeder and result ports are constrained tighter than the
        specification's budgets by the estimated buffer and wire delay of the
        pair; the limits are unchanged.
-     - The block's SDC and the pair's flat timing. Open.
+     - The block's SDC tightens every clocked port by 30 ps (feeder 530 ps,
+       result 580 ps). The pair's flat timing is open.
    * - DR-16
      - An error arriving while its sticky bit was being cleared was erased by
        the second ``clk`` sample of the same clear.
@@ -132,7 +140,9 @@ passing.
      - The ``clk`` domain clears on the rising edge of the clear request for
        one cycle only, and an event in that cycle wins.
      - Bench run ``errors`` (an event in each ``clk`` cycle around a clear).
-       Open.
+       Passes. The bench sees the bit only through AXI, so the same-cycle
+       case rests on the AXI unit bench (``make -C tests/unit/axi``), which
+       sweeps events from 7 cycles before a clear to 8 after and passes.
    * - DR-17
      - A burst of one bank's words at the full bus rate to one instance
        overflowed the four-entry local FIFO, because a reference word held by
