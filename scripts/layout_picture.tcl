@@ -1,0 +1,3 @@
+# DEF of a database, for its picture
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)
