@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/ispr_func.sdc",
-      "constraints/ispr_shift.sdc"
+      "constraints/ispr_func.sdc"
     ]
   },
   "goal": {
