@@ -51,8 +51,11 @@ runs passed, unless another run is named.
      - high
      - ``ispr_clock_gate`` ORs its domain's reset into the enable, and
        handshake valid flags sit on ungated clocks.
-     - Bench run ``resets`` passes. The four-state Icarus simulation is
-       open: Icarus does not yet compile the predictor.
+     - Bench run ``resets`` and the four-state Icarus simulation
+       (``make xcheck``) pass. Icarus resolves an unknown condition to the
+       else branch, so a lost reset that never reaches an output through a
+       condition can pass it; the bench's register reads after each reset
+       cover part of that.
    * - DR-05
      - A split-dependent pass latency made a 16x4 piece and a following 4x16
        piece collide in a pass engine.
