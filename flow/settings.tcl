@@ -1,0 +1,66 @@
+# Settings of the ispr flow by stage, sourced by every stage and by the floorplan check
+
+# paths
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set synth_odb build/flow/results/asap7/ispr/$variant/1_synth.odb
+set stage_dir build/flow/ispr/$variant
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+
+# threads, pinned so that runs repeat exactly
+set threads 4
+set_thread_count $threads
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 1.5
+set site asap7sc7p5t
+set core_margin_x 1.08
+set core_margin_y 1.62
+set pin_file flow/ispr.pins
+set feeder_gap 4.32
+set macro_grid 2.16
+set macro_halo 2.16
+set max_stack_height 85.0
+set macro_columns {
+  west {u_src0 u_src1 u_dly_src}
+  east {u_ref0 u_ref1 u_ref2}
+  west_low {u_dly_pred}
+}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 1.0}
+set strap_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+set via_cut_pitch {M6 0.078 M7 0.078}
+
+# scan
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+
+# placement
+set place_density 0.64
+set enable_tree {BUFx6f_ASAP7_75t_L 10.0 BUFx12f_ASAP7_75t_L 40.0 BUFx12f_ASAP7_75t_L 160.0}
+set min_routing_layer M2
+set max_routing_layer M7
+set top_supply_layer M8
+
+# timing, at the slow corner with every threshold voltage that synthesis may use
+set vt_flavours {L LVT R RVT SL SLVT}
+set slow_libs {}
+foreach {tag vt} $vt_flavours {
+  foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz OA_VT_SS_nldm_211120.lib.gz SEQ_VT_SS_nldm_220123.lib SIMPLE_VT_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list VT $vt] $group]
+  }
+}
+foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeregfile_128x64} {
+  lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+}
+set modes {func shift}

@@ -1,0 +1,51 @@
+# Timing setup shared by the placement stages
+
+# Reads the libraries, the mode's SDC and the RC of the platform. Any STA
+# warning while the SDC is read (a name that matches nothing, above all)
+# stops the stage.
+proc read_timing {mode} {
+  global slow_libs platform_dir report_dir
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  utl::teeStringBegin
+  read_sdc constraints/ispr_$mode.sdc
+  set log [utl::teeStringEnd]
+  set count [regexp -all -line {^\[WARNING STA-.*$} $log]
+  if {$count} {
+    regexp -line {^\[WARNING STA-.*$} $log first
+    utl::error FLW 30 "constraints/ispr_$mode.sdc reads with $count warnings, the first: $first"
+  }
+  source $platform_dir/setRC.tcl
+}
+
+# Fails on an unconstrained endpoint, an unclocked register or any other
+# hole that check_setup finds, and writes the list to the report folder.
+proc check_constraints {mode} {
+  global report_dir
+  sta::redirect_string_begin
+  check_setup -verbose
+  set holes [string trim [sta::redirect_string_end]]
+  set channel [open $report_dir/check_setup_$mode.txt w]
+  puts $channel $holes
+  close $channel
+  if {$holes ne ""} {
+    utl::error FLW 31 "check_setup in $mode mode:\n[join [lrange [split $holes \n] 0 20] \n]"
+  }
+}
+
+# WNS, TNS and the worst paths of one mode, to the log and the report folder
+proc report_timing {mode stage} {
+  global report_dir
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $mode $wns $tns $hold]
+  sta::redirect_file_begin $report_dir/${stage}_$mode.txt
+  puts [format "setup WNS %.1f ps\nsetup TNS %.1f ps\nhold WNS %.1f ps" $wns $tns $hold]
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  sta::redirect_file_end
+  return [list $wns $tns $hold]
+}

@@ -1,0 +1,46 @@
+Flow checks seen failing
+========================
+
+Each check that stops the flow was run once on a deliberately broken input,
+on the trial top's databases, and then on the clean input again. The broken
+inputs were copies outside the repository (an SDC copy in a scratch folder,
+or an OpenROAD session that moved a macro before calling the check), so no
+committed file changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - broken input
+     - what the stage printed
+   * - SDC name matches nothing
+     - ``set_false_path -hold -from [get_ports res_ready_typo]`` added
+     - ``[ERROR FLW-0030] constraints/ispr_func.sdc reads with 2 warnings, the first: [WARNING STA-0366] port 'res_ready_typo' not found.``
+   * - unconstrained endpoint
+     - output delays of ``res_valid`` and ``res_data`` removed
+     - ``[ERROR FLW-0031] check_setup in func mode: Warning: There are 161 output ports missing set_output_delay.``
+   * - macro overlap
+     - ``u_ref1`` moved 1 um below the origin of ``u_ref0``
+     - ``[ERROR FLW-0013] macro u_ref1.u_macro overlaps u_ref0.u_macro``
+   * - macro off the grid
+     - ``u_ref1`` moved up by 1 nm
+     - ``[ERROR FLW-0012] macro u_ref1.u_macro is off the placement grid``
+   * - macro outside the core
+     - ``u_ref1`` moved 5 um east
+     - ``[ERROR FLW-0011] macro u_ref1.u_macro lies outside the core``
+   * - supply pin on no net
+     - the VDD pin of one tap cell disconnected
+     - ``[ERROR FLW-0015] 1 supply pins on no net, the first TAP_TAPCELL_ROW_1_2_1146/VDD``
+   * - supply pin off the grid
+     - power grid built without the SRAM straps
+     - ``[WARNING PSM-0038] Unconnected shape on net VDD ... layer: M4`` then ``[ERROR PSM-0069] Check connectivity failed on VDD.``
+   * - reset-first register behind an inferred gate
+     - the assertion run with the RTL's own gates included
+     - ``ERROR: Assertion failed: selection is not empty`` listing ``acc[62]$_SDFF_PN0_`` and others
+   * - floorplan check
+     - supply straps extended to the die edge, clock gates with SE tied low
+     - ``FAIL pins/layers 2 on a wrong layer VSS VDD``, ``FAIL scan/enable 13 clock gates, 12 SE pins off scan_en``, then ``[ERROR FLW-0040]``
+
+The first version of the off-grid test moved a macro by 1 nm and passed,
+because the manufacturing grid of ASAP7 is 1 nm. The check now asks for the
+site and row grid of the core, and the same input fails as shown.
