@@ -433,6 +433,41 @@ module ispr
     .wr_data(dly_src_data)
   );
 
+  // The delay SRAMs' read-during-write result is unspecified, so the two
+  // pointers must never meet: no word is read and written in one cycle, and a
+  // piece's slot is never written again before its last word has been read.
+  // These registers serve the assertions alone, and synthesis drops them.
+  logic [7:0] delay_held;
+  logic [2:0] delay_last_written;
+  logic [7:0] delay_written;
+  logic [7:0] delay_read;
+
+  assign delay_written = dly_wr_en ? 8'd1 << dly_wr_addr[6:4] : 8'd0;
+  assign delay_read = (dly_rd_en && dly_rd_addr[3:0] == 4'd15) ? 8'd1 << dly_rd_addr[6:4] : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_clk_n) begin
+      delay_held <= '0;
+      delay_last_written <= 3'd7;
+    end else begin
+      delay_held <= (delay_held | delay_written) & ~delay_read;
+      if (dly_wr_en) begin
+        delay_last_written <= dly_wr_addr[6:4];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_clk_n && dly_wr_en && dly_rd_en) begin
+      assert (dly_wr_addr != dly_rd_addr)
+      else $error("ispr: delay SRAM read and write of word %0d in one cycle", dly_wr_addr);
+    end
+    if (rst_clk_n && dly_wr_en && dly_wr_addr[6:4] != delay_last_written) begin
+      assert (!delay_held[dly_wr_addr[6:4]])
+      else $error("ispr: delay SRAM slot %0d written again before it was read", dly_wr_addr[6:4]);
+    end
+  end
+
   // forward transform and quantizer
   logic                            fwd_valid;
   piece_t                          fwd_ctl;
