@@ -78,6 +78,7 @@
   "spec": "doc/spec.rst",
   "model": "model/ispr_model.h",
   "macros": [
+    "ispr",
     "fakeregfile_64x64",
     "fakeram7_128x64",
     "fakeregfile_128x64"
