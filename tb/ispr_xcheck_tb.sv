@@ -211,7 +211,7 @@ module ispr_xcheck_tb;
              state(has_unknown({128'd0, rdata})), state(has_unknown({158'd0, rresp})));
   endtask
 
-  // timing helpers
+  // timing tasks
   task automatic clk_drive_point();
     @(posedge clk);
     #0.25;

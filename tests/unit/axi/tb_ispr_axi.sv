@@ -678,7 +678,7 @@ module tb_ispr_axi;
     end
   end
 
-  // directed helpers
+  // directed tasks
   task automatic aclk_edges(input int n);
     repeat (n) @(posedge aclk);
   endtask
