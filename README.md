@@ -11,7 +11,7 @@ row, chained by a 96-bit feeder bus that crosses each instance in two cycles.
 
 <img src="runs/ispr_placed.png" width="200" alt="placed ispr block: source and delay SRAMs on the west edge, reference SRAMs on the east edge">
 
-The block after global placement (flow variant `lanes2`, commit 11654f9), 143.6 x 215.5 um.
+The block after global placement (CI flow of commit 6eda675), 143.6 x 215.5 um: source and delay SRAMs on the west edge, reference SRAMs on the east edge.
 
 ## State
 
@@ -26,12 +26,12 @@ frozen.
 | sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | same run, `bench_candidate_cycles`, `bench_lanes` |
 | feeder crossing at most 2 cycles | 2 | same run, `bench_feeder_cycles` |
 | about 50,000 cells, lanes 2 to 4 by trial synthesis | 98,978 cells at LANES = 2 (144,256 at 4), so LANES = 2 | `runs/lanes.rst`, commit f13d209 |
-| 1.0 GHz at SS, func | placed setup WNS -42.9 ps, TNS -105 ps, hold +31.6 ps (ideal clocks) | flow variant `lanes2`, commit 11654f9, `make place_timing` |
-| scan shift 200 MHz | placed setup WNS -3,836 ps: the scan enable's buffer tree leaves 2,054 loads on one buffer | same run; open |
-| 56% starting utilization, 1.5 : 1 | 55.9%, 143.6 x 215.5 um die | same run, floorplan stage and `scripts/check_floorplan.tcl` |
+| 1.0 GHz at SS, func | placed setup WNS +0.8 ps, TNS 0, hold +11.8 ps (ideal clocks) | CI flow of commit 6eda675 (`runs/place_lanes2.rst`) |
+| scan shift 200 MHz | placed setup WNS +561.6 ps, hold -3.7 ps before any hold repair (ideal clocks) | same run; hold open |
+| 56% starting utilization, 1.5 : 1 | 55.95%, 143.6 x 215.5 um die; the 34 items of the floorplan check pass | same run |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs |
 | insertion at most 350 ps, skew at most 80 ps | not measured yet (no clock tree) | open |
-| SLVT at most 28% of cells | not measured at two lanes yet | open |
+| SLVT at most 28% of cells | 9.2% of the synthesized cells; not yet measured after repair | same run, synthesis statistics |
 | static IR drop 0.5% in the block | not measured yet | open |
 | Liberty within 10 ps of the routed block; abutment run at SS and FF | not started | open |
 
