@@ -33,7 +33,7 @@ xcheck:
 
 # mutants of the RTL against the bench
 mutants:
-	$(SIGNOFF) run signoff/ispr.toml --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run signoff/ispr.toml --only mutants --out $(BUILD)/signoff/mutants -j 8
 
 # unit benches
 units:
@@ -55,7 +55,7 @@ early-ispr: place
 	$(SIGNOFF) run signoff/ispr.toml --early $(FLOW_STAGES)/placed.odb --out $(BUILD)/signoff/early-ispr
 
 # continuous integration: the README's test command
-ci: selftest bench xcheck place_timing floorplan_check early
+ci: selftest bench mutants xcheck place_timing floorplan_check early
 
 clean:
 	rm -rf $(BUILD)/*
