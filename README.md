@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, the sign-off command's lock, design and bench
-checks at both levels, the four-state Icarus check, the block's flow through
+checks at both levels, the mutant check, the four-state Icarus check, the block's flow through
 global placement with placed timing in both modes and the floorplan check,
 and `signoff run --early` on both levels. Other targets: `make units` (unit
 benches), `make mutants`, `make synth floorplan pdn scan place place_timing`
