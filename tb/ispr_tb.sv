@@ -236,6 +236,28 @@ module ispr_tb;
 
     // illegal words
 
+    // A bank's commands with the loop held by a stall, so the bank stays engine-owned, then one
+    // command too many for each used slot.
+    static task automatic send_batch_over_count(batch_t batch);
+      wait_bank(0, batch.bank);
+      load_bank(batch);
+      wait_feeder_idle();
+      stall_at(0, 1000000);
+      send_commands(batch);
+      for (int s = 0; s < 2; s++) begin
+        int ctx;
+        if (batch.cu_record[s] < 0) continue;
+
+        // a context with its pending register free, so the count rule gives the error
+        ctx = 0;
+        while (ctx < 7 && context_load[0][ctx] > 1) ctx++;
+        illegal_word(command_word(0, batch.bank, s, ctx, 10 + s, s, 209 + s), ERR_UNSEALED);
+      end
+      status_check(32'h10000 << batch.bank, 32'h10000 << batch.bank);
+      stall_from[0] = 0;
+      stall_to[0] = 0;
+    endtask
+
     static task automatic test_illegal();
       batch_t batch;
       int tag;
@@ -284,26 +306,34 @@ module ispr_tb;
       illegal_word(command_word(0, 0, 0, 0, 20, 0, 205), ERR_PENDING);
       illegal_word(command_word(0, 1, 0, 0, 20, 0, 206), ERR_PENDING);
       illegal_word(command_word(0, 0, 0, 0, 99, 1, 207), ERR_PENDING);
-      stall_from[0] = 0;
-      stall_to[0] = 0;
 
-      // the rest of the bank's count, then one command too many
+      // the rest of the slot's count, then one command too many while the stall keeps the bank engine-owned
       send_command(0, 0, 0, a + 2, 1, tag);
       send_command(0, 0, 0, a + 3, 2, tag);
+      illegal_word(command_word(0, 0, 0, 3, 10, 0, 208), ERR_UNSEALED);
+      status_check(32'h10000, 32'h30000);
+      stall_from[0] = 0;
+      stall_to[0] = 0;
       wait_done(0);
       illegal_word(command_word(0, 0, 0, 3, 10, 0, 208), ERR_UNSEALED);
       cycles(20);
       status_check(0);
 
-      // legal work around the dropped words still comes out right
-      batch = new(0, 1);
-      batch.add(0, b, 4);
-      batch.add(1, a, 4);
-      send_batch(batch);
-      batch = new(0, 0);
-      batch.add(1, b, cu_size[1]);
-      send_batch(batch);
-      wait_done(0);
+      // Legal work around the dropped words still comes out right, with one command too many for
+      // each slot of each bank. Nine commands on a slot take its count through every bit.
+      for (int k = 0; k < 4; k++) begin
+        int long_slot;
+        long_slot = k == 1 || k == 2;
+        batch = new(0, 1 - k % 2);
+        for (int n = 0; n < 9; n++) begin
+          batch.add_one(long_slot, b + n % cu_size[1]);
+        end
+        for (int n = 0; n < 3 + 2 * (k / 2); n++) begin
+          batch.add_one(1 - long_slot, a + n % cu_size[0]);
+        end
+        send_batch_over_count(batch);
+        wait_done(0);
+      end
       read_check(0, ADDR_ERROR, 0);
 
       // a seal promising more candidates than are sent keeps its bank until rst_n
@@ -325,6 +355,39 @@ module ispr_tb;
     endtask
 
     // bank loading
+
+    // every horizontal candidate of CUs u and u + 1 of the set
+    static function automatic batch_t horizontal_batch(int bank, int u);
+      batch_t batch;
+      batch = new(0, bank);
+      for (int s = 0; s < 2; s++) begin
+        for (int r = cu_first[u + s]; r < cu_first[u + s] + cu_size[u + s]; r++) begin
+          if (word_of(r, REC_SPLIT) == 0 && batch.count[s] < 8) batch.add_one(s, r);
+        end
+      end
+      return batch;
+    endfunction
+
+    // reference words in the order of their SRAM (word w in SRAM w mod 3), then source words and the seal
+    static task automatic load_bank_by_sram(batch_t batch);
+      for (int sram = 0; sram < 3; sram++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (batch.cu_record[s] < 0) continue;
+          for (int j = 0; j < 17; j++) begin
+            if (((2 * batch.bank + s) * 18 + j) % 3 == sram) begin
+              push_word(reference_word(0, batch.bank, s, batch.cu_record[s], j));
+            end
+          end
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (batch.cu_record[s] < 0) continue;
+        for (int i = 0; i < 64; i++) begin
+          push_word(source_word(0, batch.bank, s, batch.cu_record[s], i));
+        end
+      end
+      push_seal(batch);
+    endtask
 
     static task automatic test_banks();
       batch_t batch;
@@ -376,6 +439,25 @@ module ispr_tb;
       second.add(1, cu_first[1], 8);
       send_batch(batch);
       send_batch(second);
+      wait_done(0);
+
+      // Reference words at the full bus rate, grouped by the SRAM that holds them, while horizontal
+      // candidates run on the other bank. The FIFO backs up behind the boundary write-backs until
+      // the feeder wins the port, so write-backs are held for several cycles.
+      for (int k = 0; k < 4; k++) begin
+        batch = horizontal_batch(k % 2, 2 * k);
+        wait_bank(0, batch.bank);
+        if (k == 0) begin
+          load_bank(batch);
+        end else begin
+          cycles(6 * piece_time());
+          through_rate = 0;
+          load_bank_by_sram(batch);
+          wait_feeder_idle();
+          through_rate = 30;
+        end
+        send_commands(batch);
+      end
       wait_done(0);
 
       // an empty seal leaves the bank with the feeder
@@ -460,6 +542,68 @@ module ispr_tb;
         send_command(0, 1, 0, first + k, 4, tag);
       end
       wait_done(0);
+
+      // A write and a read offered during aresetn and held past its end. Neither may be taken before
+      // the reset is released, which the reset checks see as readies low for two aclk samples.
+      aclk_drive();
+      aresetn = 0;
+      forget_aclk_domain();
+      axi_awaddr[0] = ADDR_QP + 20;
+      axi_wdata[0] = 32'd17;
+      axi_wstrb[0] = 4'hf;
+      axi_awvalid[0] = 1;
+      axi_wvalid[0] = 1;
+      axi_araddr[0] = ADDR_ID;
+      axi_arvalid[0] = 1;
+      repeat (4) aclk_drive();
+      aresetn = 1;
+      fork
+        held_write();
+        held_read();
+      join
+      qp_model[0][5] = 17;
+      read_check(0, ADDR_QP + 20, 32'd17);
+    endtask
+
+    static task automatic held_write();
+      for (int waited = 0; axi_awready[0] !== 1'b1; waited++) begin
+        if (waited > 16) fail("write held across aresetn never accepted");
+        aclk_drive();
+        #(period_ns * 1.5);
+      end
+      aclk_drive();
+      axi_awvalid[0] = 0;
+      axi_wvalid[0] = 0;
+      axi_bready[0] = 1;
+      for (int waited = 0; axi_bvalid[0] !== 1'b1; waited++) begin
+        if (waited > 16) fail("no response to the write held across aresetn");
+        aclk_drive();
+        #(period_ns * 1.5);
+      end
+      if (axi_bresp[0] !== OKAY) fail($sformatf("write held across aresetn answered %0d", axi_bresp[0]));
+      aclk_drive();
+      axi_bready[0] = 0;
+    endtask
+
+    static task automatic held_read();
+      for (int waited = 0; axi_arready[0] !== 1'b1; waited++) begin
+        if (waited > 16) fail("read held across aresetn never accepted");
+        aclk_drive();
+        #(period_ns * 1.5);
+      end
+      aclk_drive();
+      axi_arvalid[0] = 0;
+      axi_rready[0] = 1;
+      for (int waited = 0; axi_rvalid[0] !== 1'b1; waited++) begin
+        if (waited > 16) fail("no data for the read held across aresetn");
+        aclk_drive();
+        #(period_ns * 1.5);
+      end
+      if (axi_rresp[0] !== OKAY || axi_rdata[0] !== id_value(0)) begin
+        fail($sformatf("read of ID held across aresetn gave %h (resp %0d)", axi_rdata[0], axi_rresp[0]));
+      end
+      aclk_drive();
+      axi_rready[0] = 0;
     endtask
 
     // resets
@@ -740,6 +884,17 @@ module ispr_tb;
       if (read_accept_edge[0] == write_accept_edge[0] && data !== 32'd10) fail($sformatf("read beside a QP write gave %h, expected the old 0000000a", data));
       if (read_accept_edge[0] != write_accept_edge[0]) $display("note: QP read and write accepted in different cycles");
       read_check(0, ADDR_QP + 12, 32'd20);
+
+      // a read accepted one aclk cycle after a write of the same register returns the new value
+      fork
+        write_check(0, ADDR_QP + 12, 32'd30);
+        begin
+          aclk_drive();
+          axi_read(0, ADDR_QP + 12, data, resp);
+        end
+      join
+      if (read_accept_edge[0] <= write_accept_edge[0]) fail("QP read was not accepted after the write it followed");
+      if (data !== 32'd30) fail($sformatf("read after a QP write gave %h, expected the new 0000001e", data));
       push_word(reference_word(0, 0, 0, cu_first[0], 30));
       wait_feeder_idle();
       cycles(20);
@@ -772,7 +927,8 @@ module ispr_tb;
         read_check(0, ADDR_QP + 4, -32'sd7);
       end
 
-      // address decode
+      // address decode, with the master slow to take responses
+      axi_ready_delay = 3;
       read_check(0, ADDR_STATUS | 12'h3, 0);
       read_check(0, ADDR_ERROR | 12'h1, 0);
       read_check(0, ADDR_ID | 12'h2, id_value(0));
@@ -784,6 +940,7 @@ module ispr_tb;
         write_check(0, addr, 32'd11, SLVERR);
       end
       read_all_registers(0, 0, 0);
+      axi_ready_delay = 0;
 
       // errors mixed with legal work
       begin

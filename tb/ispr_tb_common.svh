@@ -145,6 +145,7 @@
   bit checks_on = 0;
   int epoch = 0;
   int rst_high_samples = 0;
+  int aresetn_high_samples = 0;
   bit finished = 0;
   int errors = 0;
   string first_error = "";
@@ -530,21 +531,25 @@
       rst_n_seen = rst_n;
       rst_high_samples = rst_n ? rst_high_samples + 1 : 0;
 
-      // handshake outputs low while the reset pins are low
-      if (checks_on && !rst_n) begin
-        if (fin_ready !== 1'b0) fail("fin_ready not low while rst_n is low");
-        if (fout_valid !== 1'b0) fail("fout_valid not low while rst_n is low");
+      // Handshake outputs are low while a reset pin is low and until the reset is released on the
+      // second edge of its clock after the pin rises, so also at the two samples after the rise.
+      if (checks_on && rst_high_samples <= 2) begin
+        if (fin_ready !== 1'b0) fail("fin_ready not low while rst_n is low or not yet released");
+        if (fout_valid !== 1'b0) fail("fout_valid not low while rst_n is low or not yet released");
         for (int i = 0; i < INSTANCES; i++) begin
-          if (res_valid[i] !== 1'b0) fail($sformatf("res_valid of instance %0d not low while rst_n is low", i));
+          if (res_valid[i] !== 1'b0) fail($sformatf("res_valid of instance %0d not low while rst_n is low or not yet released", i));
         end
       end
-      if (checks_on && !aresetn) begin
+      if (!aclk) begin
+        aresetn_high_samples = aresetn ? aresetn_high_samples + 1 : 0;
+      end
+      if (checks_on && (!aresetn || (!aclk && aresetn_high_samples <= 2))) begin
         for (int i = 0; i < INSTANCES; i++) begin
           if (axi_awready[i] !== 1'b0 || axi_wready[i] !== 1'b0 || axi_arready[i] !== 1'b0) begin
-            fail($sformatf("AXI ready of instance %0d not low while aresetn is low", i));
+            fail($sformatf("AXI ready of instance %0d not low while aresetn is low or not yet released", i));
           end
           if (axi_bvalid[i] !== 1'b0 || axi_rvalid[i] !== 1'b0) begin
-            fail($sformatf("AXI valid of instance %0d not low while aresetn is low", i));
+            fail($sformatf("AXI valid of instance %0d not low while aresetn is low or not yet released", i));
           end
         end
       end
@@ -909,8 +914,11 @@
         if (wait_count > 64) fail($sformatf("instance %0d: AXI read of %h never accepted", inst, op.addr[0]));
         aclk_drive();
       end
+
+      // the address need only hold with arvalid, so it changes once the read is accepted
       aclk_drive();
       axi_arvalid[inst] = 0;
+      axi_araddr[inst] = 12'($urandom);
       repeat (axi_ready_delay > 0 ? $urandom_range(axi_ready_delay, 0) : 0) aclk_drive();
       axi_rready[inst] = 1;
       for (int wait_count = 0; 1; wait_count++) begin
