@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF ?= signoff
 
-.PHONY: all model cases selftest bench bench-ispr bench-pair mutants xcheck early early-ispr early-pair units ci clean
+.PHONY: all model cases selftest bench bench-ispr bench-pair mutants xcheck early early-ispr early-pair units check_vt ci clean
 
 all: ci
 
@@ -54,8 +54,12 @@ early-pair: pair_early
 early-ispr: place
 	$(SIGNOFF) run signoff/ispr.toml --early $(FLOW_STAGES)/placed.odb --out $(BUILD)/signoff/early-ispr
 
+# SLVT share of the placed cells, at most the specification's 28%
+check_vt: place
+	VT_DB=$(FLOW_STAGES)/placed.odb openroad -exit -no_init -log $(FLOW_STAGES)/check_vt.log scripts/check_vt.tcl
+
 # continuous integration: the README's test command
-ci: selftest bench mutants xcheck place_timing floorplan_check early
+ci: selftest bench mutants xcheck place_timing floorplan_check check_vt early
 
 clean:
 	rm -rf $(BUILD)/*

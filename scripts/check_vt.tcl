@@ -1,0 +1,28 @@
+# SLVT share of the standard cells of a database, held to the specification's 28%
+read_db $::env(VT_DB)
+set limit [expr {[info exists ::env(VT_LIMIT_PCT)] ? $::env(VT_LIMIT_PCT) : 28.0}]
+
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
+    continue
+  }
+  incr cells
+  if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+    incr slvt
+  }
+}
+
+if {$cells == 0} {
+  puts "FAIL vt/cells no standard cells in $::env(VT_DB)"
+  exit 1
+}
+set share [expr {100.0 * $slvt / $cells}]
+set line [format "vt/slvt %.1f%% of %d cells (%d SLVT), limit %.1f%%" $share $cells $slvt $limit]
+if {$share > $limit} {
+  puts "FAIL $line"
+  exit 1
+}
+puts "pass $line"

@@ -31,7 +31,7 @@ frozen.
 | 56% starting utilization, 1.5 : 1 | 55.95%, 143.6 x 215.5 um die; the 34 items of the floorplan check pass | same run |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs |
 | insertion at most 350 ps, skew at most 80 ps | not measured yet (no clock tree) | open |
-| SLVT at most 28% of cells | 9.2% of the synthesized cells; not yet measured after repair | same run, synthesis statistics |
+| SLVT at most 28% of cells | 4.0% of the placed cells (4,009 of 101,386), 9.2% at synthesis | same run, `make check_vt` |
 | static IR drop 0.5% in the block | not measured yet | open |
 | Liberty within 10 ps of the routed block; abutment run at SS and FF | not started | open |
 
