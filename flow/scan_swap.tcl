@@ -15,11 +15,10 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set twin_name ""
   foreach {plain scan} $scan_twins {
     if {[regsub "^${plain}x" [$master getName] "${scan}x" twin_name]} break
   }
-  if {$twin_name eq "" || ![string match "*x*_ASAP7_*" $twin_name] || $twin_name eq [$master getName]} {
+  if {$twin_name eq [$master getName]} {
     if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       lappend kept [$inst getName] [$master getName]
     }
@@ -45,6 +44,7 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
+
 # Synthesis ties the test enable of the clock gates it inferred low. Shift
 # must clock every flop, so those gates take the scan enable as the gates of
 # the RTL do.

@@ -35,10 +35,10 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 1.0}
-set strap_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+set strap_m8 {width 1.6 spacing 0.4 pitch 10.8 offset 2.0}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
 set via_cut_pitch {M6 0.078 M7 0.078}
 
@@ -53,9 +53,8 @@ set max_routing_layer M7
 set top_supply_layer M8
 
 # timing, at the slow corner with every threshold voltage that synthesis may use
-set vt_flavours {L LVT R RVT SL SLVT}
 set slow_libs {}
-foreach {tag vt} $vt_flavours {
+foreach vt {LVT RVT SLVT} {
   foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz OA_VT_SS_nldm_211120.lib.gz SEQ_VT_SS_nldm_220123.lib SIMPLE_VT_SS_nldm_211120.lib.gz} {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list VT $vt] $group]
   }

@@ -1,7 +1,7 @@
 Runs of the ispr flow
 =====================
 
-Each row is one run of the flow on the full RTL, at four lanes. Timing is at
+Each row is one run of the flow on the full RTL. Timing is at
 SS after global placement with ideal clocks, so the routing columns stay
 empty until the later stages exist.
 
@@ -17,7 +17,7 @@ empty until the later stages exist.
      - DRC
      - cell area (um2)
      - record
-   * - first synthesis
+   * - first synthesis, four lanes
      - synthesis
      -
      -
@@ -26,7 +26,7 @@ empty until the later stages exist.
      -
      - 19,933 cells (before the scan swap), 1,926 macros (Liberty)
      - synth_first.rst
-   * - first placement
+   * - first placement, four lanes
      - global placement
      - -292.4 / -33,599
      - -831.0
@@ -53,7 +53,7 @@ empty until the later stages exist.
      -
      -
      - place_first.rst
-   * - timing-driven, tree after placement
+   * - timing-driven, tree after placement, four lanes
      - global placement, early sign-off PARTIAL
      - -233.5 / -28,260
      - +526.3
@@ -62,6 +62,15 @@ empty until the later stages exist.
      -
      - 21,767 cells, 1,986 macros (LEF)
      - place_first.rst
+   * - two lanes, denser power grid
+     - global placement, floorplan check passed
+     - +0.8 / 0
+     - +561.6
+     - +11.8 / -3.7
+     -
+     -
+     - 14,778 cells, 1,986 macros (LEF)
+     - ir_probe.rst, place_lanes2.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

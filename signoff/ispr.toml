@@ -3,7 +3,7 @@ include = "signoff/ispr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/ispr/base/1_synth.v"
+synth = "build/flow/results/asap7/ispr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/ispr/base/6_final.odb"
 gds = "build/flow/results/asap7/ispr/base/6_final.gds"
 
