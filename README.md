@@ -26,7 +26,7 @@ frozen.
 | sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | same run, `bench_candidate_cycles`, `bench_lanes` |
 | feeder crossing at most 2 cycles | 2 | same run, `bench_feeder_cycles` |
 | about 50,000 cells, lanes 2 to 4 by trial synthesis | 98,978 cells at LANES = 2 (144,256 at 4), so LANES = 2 | `runs/lanes.rst`, commit f13d209 |
-| 1.0 GHz at SS, func | placed setup WNS +0.8 ps, TNS 0, hold +11.8 ps (ideal clocks) | CI flow of commit 6eda675 (`runs/place_lanes2.rst`) |
+| 1.0 GHz at SS, func | placed setup WNS +0.8 ps, TNS 0, hold +11.8 ps (ideal clocks) | CI flow of commits 6eda675 and 2624ebd (`runs/place_lanes2.rst`) |
 | scan shift 200 MHz | placed setup WNS +561.6 ps, hold -3.7 ps before any hold repair (ideal clocks) | same run; hold open |
 | 56% starting utilization, 1.5 : 1 | 55.95%, 143.6 x 215.5 um die; the 34 items of the floorplan check pass | same run |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs |
@@ -35,7 +35,7 @@ frozen.
 | static IR drop 0.5% in the block | not measured yet | open |
 | Liberty within 10 ps of the routed block; abutment run at SS and FF | not started | open |
 
-Open items with figures are in `signoff/pending`.
+Open items with figures are in `signoff/pending`, and every run is in `runs/runs.rst` with a record of each run that decided something.
 
 ## Layout of the repository
 
