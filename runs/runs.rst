@@ -62,7 +62,25 @@ empty until the later stages exist.
      -
      - 21,767 cells, 1,986 macros (LEF)
      - place_first.rst
-   * - two lanes, denser power grid
+   * - trial synthesis at four and two lanes (commit f13d209, variants lanes4 and lanes2)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 144,256 and 98,978 cells; 20,943 and 15,450 um2
+     - lanes.rst
+   * - two lanes, before the enable tree on placed pins (commit 11654f9, variant lanes2)
+     - global placement
+     - -42.9 / -105
+     - -3,835.5
+     - +31.6 / -6.9
+     -
+     -
+     -
+     - place_lanes2.rst
+   * - two lanes, denser power grid (CI flow of commits 6eda675 and 2624ebd)
      - global placement, floorplan check passed
      - +0.8 / 0
      - +561.6
