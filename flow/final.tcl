@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
-read_db $stage_dir/routed.odb
+read_db $stage_dir/eco.odb
 
 # Filler and decap cells in every gap left in the rows
 filler_placement $filler_cells
@@ -20,4 +20,9 @@ write_verilog -include_pwr_gnd $stage_dir/final_power.v
 # extracted timing at each corner
 read_timing_corners func extracted
 write_spef $results/6_final.spef
+
+# The extracted values reach the timer of each corner only through its SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
 report_corners func final

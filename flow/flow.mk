@@ -25,7 +25,7 @@ FLOW_OPENROAD = FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) \
 FLOW_RTL := $(wildcard rtl/*.sv)
 FLOW_SDC := constraints/ispr_common.sdc constraints/ispr_func.sdc constraints/ispr_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route final gds flow clean_flow
+.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route eco final gds flow clean_flow
 
 synth: $(FLOW_SYNTH)
 floorplan: $(FLOW_STAGES)/floorplan.odb
@@ -36,6 +36,7 @@ place_timing: $(FLOW_STAGES)/place_timing.done
 cts: $(FLOW_STAGES)/cts.odb
 grt: $(FLOW_STAGES)/grt.odb
 route: $(FLOW_STAGES)/routed.odb
+eco: $(FLOW_STAGES)/eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 flow: place_timing floorplan_check
@@ -54,6 +55,7 @@ INPUTS_place_timing := flow/place_timing.tcl flow/timing.tcl $(FLOW_COMMON) $(FL
 INPUTS_cts := flow/cts.tcl flow/clock_tree.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_grt := flow/grt.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_route := flow/route.tcl $(FLOW_COMMON)
+INPUTS_eco := flow/eco_reset.tcl flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_final := flow/final.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE
@@ -95,7 +97,12 @@ $(FLOW_STAGES)/grt.odb: $(FLOW_STAGES)/cts.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_STAGES)/routed.odb: $(FLOW_STAGES)/grt.odb $(FLOW_STAMPS)/route.sha
 	$(call FLOW_OPENROAD,route)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/final.sha
+# Timing repair on the extracted parasitics of the routed block
+$(FLOW_STAGES)/eco.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/eco.sha
+	$(call FLOW_OPENROAD,eco_reset)
+	$(call FLOW_OPENROAD,eco)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/eco.odb $(FLOW_STAMPS)/final.sha
 	$(call FLOW_OPENROAD,final)
 
 # The SRAM macros have no layout in the kit, so their cells stay empty.

@@ -59,7 +59,13 @@ set route_iterations 30
 set route_threads 12
 
 # finish
-set filler_cells {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer fills each gap with cells of its neighbours' implant,
+# so every threshold voltage in the design needs its own fillers; decap
+# cells go only in LVT, which leaks least of the two flavours that the
+# logic uses.
+set filler_cells {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # timing, at the slow corner with every threshold voltage that synthesis may use
 set slow_libs {}

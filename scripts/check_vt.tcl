@@ -3,10 +3,18 @@ read_db $::env(VT_DB)
 set limit [expr {[info exists ::env(VT_LIMIT_PCT)] ? $::env(VT_LIMIT_PCT) : 28.0}]
 
 set cells 0
+set physical 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
+  # logic cells only: fillers, decaps and taps (CORE_SPACER, CORE_WELLTAP)
+  # switch nothing and are left out of the share
+  set type [$master getType]
+  if {$type ne "CORE" && ![string match "CORE_*" $type]} {
+    continue
+  }
+  if {$type in {CORE_SPACER CORE_WELLTAP}} {
+    incr physical
     continue
   }
   incr cells
@@ -20,7 +28,7 @@ if {$cells == 0} {
   exit 1
 }
 set share [expr {100.0 * $slvt / $cells}]
-set line [format "vt/slvt %.1f%% of %d cells (%d SLVT), limit %.1f%%" $share $cells $slvt $limit]
+set line [format "vt/slvt %.1f%% of %d logic cells (%d SLVT; %d fillers, decaps and taps left out), limit %.1f%%" $share $cells $slvt $physical $limit]
 if {$share > $limit} {
   puts "FAIL $line"
   exit 1

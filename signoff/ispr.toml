@@ -23,10 +23,18 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # The reset pins reach only the two synchronizers in functional mode.
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "aresetn"]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.stage"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through ispr_reset_sync"
+reason = "asynchronous reset pin, asserted at once and released through the two-flop ispr_reset_sync of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_rst_aclk.stage"]
+modes = ["func"]
+reason = "asynchronous reset pin, asserted at once and released through the two-flop ispr_reset_sync of aclk"
 
 # In test mode the pins drive the resets around the synchronizers.
 [[crossing]]
@@ -50,3 +58,21 @@ sdc = ["constraints/ispr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ispr_shift.sdc"]
+
+# Ports that the register map leaves without function (Elbeuf-ISPR interface, AXI4-Lite registers)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are 32-bit words at word addresses, and a write acts on byte strobe 0 alone"
+
+# Synthesis packs each 64-entry transpose bank into a memory of two 512-bit
+# words, so its flops are named by word and bit rather than by entry; what
+# the banks feed rests on the random runs of the rtl check.
+[[retimed]]
+registers = ["u_fdst.u_core.u_transpose.*", "u_idst.u_core.u_transpose.*"]
+reason = "synthesis maps the transpose banks through a two-word memory, which renames their flops"
