@@ -83,7 +83,7 @@ signoff:
 signoff-ispr: gds
 	$(SIGNOFF) run signoff/ispr.toml --out $(BUILD)/signoff/ispr
 
-signoff-pair: pair_gds
+signoff-pair: pair_gds pair_views
 	$(SIGNOFF) run signoff/ispr_pair.toml --out $(BUILD)/signoff/ispr_pair
 
 clean:

@@ -1,14 +1,11 @@
-# Timing ECO on the routed ispr block: setup and hold repair on extracted
-# parasitics, then detailed routing of only the nets that changed
+# Timing ECO on the routed ispr block: slew, setup and hold repair on the
+# extracted parasitics; the nets that changed lose their wires and get new
+# global routes, which eco_route.tcl turns into wires
 
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 
-# Detailed routing of the whole block peaked at 42 GB on 12 threads; the
-# ECO runs on 8 so that other work fits beside it.
-set eco_threads 8
-set_thread_count $eco_threads
 read_db $stage_dir/eco_reset.odb
 read_timing_corners func extracted
 # Each corner's timer gets the extracted values only through a SPEF, as in
@@ -91,13 +88,6 @@ dict for {name net} $touched {
 utl::info FLW 90 "$changed cells new, moved or resized; [dict size $touched] nets to route again ($drc_nets named by the router's violations)"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-detailed_route -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter $route_iterations -verbose 1
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  utl::error FLW 91 "nets are left unrouted after the ECO"
-}
-check_antennas -report_file $report_dir/eco_antennas.txt
-
-write_db $stage_dir/eco.odb
+# The routing goes to a session of its own: with the extraction and both
+# corners' parasitics still loaded, detailed routing ran out of 47 GB.
+write_db $stage_dir/eco_placed.odb

@@ -44,6 +44,9 @@ flow: place_timing floorplan_check
 # Each stage reruns when the content of its own inputs changes, not their
 # dates, because a fresh checkout dates every file anew while build/ may
 # be kept. The stamp of a stage is rewritten only when its hash differs.
+# Each make writes its own temporary file, so that two makes started side
+# by side cannot take each other's half-written hash for a change (which
+# once made every stage run again).
 FLOW_STAMPS := $(FLOW_WORK)/inputs/$(FLOW_VARIANT)
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl
 INPUTS_synth := $(sort $(FLOW_RTL)) flow/config.mk flow/synth.tcl
@@ -55,13 +58,14 @@ INPUTS_place_timing := flow/place_timing.tcl flow/timing.tcl $(FLOW_COMMON) $(FL
 INPUTS_cts := flow/cts.tcl flow/clock_tree.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_grt := flow/grt.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_route := flow/route.tcl $(FLOW_COMMON)
-INPUTS_eco := flow/eco_reset.tcl flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_reset := flow/eco_reset.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco := flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_route := flow/eco_route.tcl $(FLOW_COMMON)
 INPUTS_final := flow/final.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(INPUTS_$*) > $$new || { rm -f $$new; exit 1; }; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -97,12 +101,20 @@ $(FLOW_STAGES)/grt.odb: $(FLOW_STAGES)/cts.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_STAGES)/routed.odb: $(FLOW_STAGES)/grt.odb $(FLOW_STAMPS)/route.sha
 	$(call FLOW_OPENROAD,route)
 
-# Timing repair on the extracted parasitics of the routed block
-$(FLOW_STAGES)/eco.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/eco.sha
+# Timing repair on the extracted parasitics of the routed block. It is not
+# part of the chain to GDS: its detailed routing, in a session of its own,
+# met 2.2 million violations in the first iteration and was stopped
+# (runs/eco_first.rst), so the final stage reads the routed database.
+$(FLOW_STAGES)/eco_reset.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/eco_reset.sha
 	$(call FLOW_OPENROAD,eco_reset)
+
+$(FLOW_STAGES)/eco_placed.odb: $(FLOW_STAGES)/eco_reset.odb $(FLOW_STAMPS)/eco.sha
 	$(call FLOW_OPENROAD,eco)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/eco.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_STAGES)/eco.odb: $(FLOW_STAGES)/eco_placed.odb $(FLOW_STAMPS)/eco_route.sha
+	$(call FLOW_OPENROAD,eco_route)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/final.sha
 	$(call FLOW_OPENROAD,final)
 
 # The SRAM macros have no layout in the kit, so their cells stay empty.

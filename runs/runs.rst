@@ -1,9 +1,10 @@
 Runs of the ispr flow
 =====================
 
-Each row is one run of the flow on the full RTL. Timing is at
-SS after global placement with ideal clocks, so the routing columns stay
-empty until the later stages exist.
+Each row is one run of the flow on the full RTL. Up to global placement,
+timing is at SS with ideal clocks; from the clock tree on it is over SS and
+FF together with propagated clocks (setup from SS, hold from FF), on
+placement, global-route or extracted parasitics as the stage has them.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +90,69 @@ empty until the later stages exist.
      -
      - 14,778 cells, 1,986 macros (LEF)
      - ir_probe.rst, place_lanes2.rst
+   * - scan stitched after global placement (flow of commit 165537c)
+     - global placement
+     - -4.1 / -6.5
+     -
+     - +11.8 /
+     -
+     -
+     -
+     - clock_tree.rst
+   * - clock trees of clk and aclk, repair at SS and FF (flow of commit 372c3db)
+     - clock tree
+     - +1.6 / 0
+     -
+     - +9.7 /
+     -
+     -
+     -
+     - clock_tree.rst
+   * - global route (flow of commit 372c3db)
+     - global route
+     - -9.6 / -38.2 (-48.6 / -6,777 before repair)
+     -
+     - -12.8 /
+     - none (M2 43%, M3 53%)
+     -
+     -
+     - route.rst
+   * - detailed route, 12 threads, 30 iterations (flow of commit 294439b)
+     - detailed route
+     -
+     -
+     -
+     -
+     - 1 (M4 spacing)
+     -
+     - route.rst
+   * - final: fill and extraction of the routed database (commit 945b7de before its ECO chain); whole sign-off runs 1 and 2
+     - final, GDS, sign-off FAIL then OPEN
+     - -12.6 / -45.6
+     - shift hold and removal: see hold
+     - -15.2 / -71.2 (removal at the reset synchronizers)
+     - none
+     - 1 (router and sign-off routing); DRC deck clean
+     - 15,910 um2 of cells, die 30,937 um2
+     - signoff_first.rst, signoff.csv
+   * - ECO on the routed database, two attempts
+     - repair done, routing failed
+     - -12.6 / -45.6 before
+     -
+     - +5.0 by the flow, not extracted
+     -
+     - out of memory; then 2.2 million in the first iteration, stopped
+     -
+     - eco_first.rst
+   * - pair on the final block views: floorplan to GDS and flat timing
+     - pair final, GDS; flat timing FAIL
+     - flat -12.6 / -91.2 (the block's own paths, twice)
+     - flat shift hold -48.1 (reset removal)
+     - flat +7.5 SS / -15.2 FF
+     - none
+     -
+     -
+     - pair_first.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

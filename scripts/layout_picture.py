@@ -7,6 +7,8 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeregfile_64x64", "fakeram7_128x64", "fakeregfile_128x64")]
+# abstracts of hardened blocks, for a level above the block
+lefs += os.environ.get("PICTURE_LEFS", "").split()
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
