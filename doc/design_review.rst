@@ -81,7 +81,10 @@ runs passed, unless another run is named.
      - medium
      - 0.5% in the block and 1.5% in the pair, bump pitch derived for the
        pair.
-     - ``signoff run`` ir at both levels. Open.
+     - ``signoff run`` ir at both levels. Open: the block reads 3.82% on
+       VDD and 2.37% on VSS against its 0.5% (whole sign-off runs of the
+       routed block, ``runs/signoff_first.rst``); the pair's figure is in
+       ``runs/pair_first.rst``.
    * - DR-09
      - A one-cycle ``clk`` event between two ``aclk`` samples was lost.
      - medium
@@ -92,7 +95,9 @@ runs passed, unless another run is named.
      - medium
      - No edge stack above about 85 um; the source delay moves west and the
        prediction delay sits low.
-     - The floorplan check in CI. Open.
+     - The floorplan check in CI. Passes on the placed database (all items
+       of ``make floorplan_check``), and sign-off's placement and macros
+       checks pass on the final database (whole run of the routed block).
    * - DR-11
      - The area estimate left too little for each logic cell.
      - low
@@ -135,7 +140,11 @@ runs passed, unless another run is named.
        specification's budgets by the estimated buffer and wire delay of the
        pair; the limits are unchanged.
      - The block's SDC tightens every clocked port by 30 ps (feeder 530 ps,
-       result 580 ps). The pair's flat timing is open.
+       result 580 ps). The pair's flat timing (``make pair_flat_timing``,
+       final netlists and SPEF of both levels) reads the feeder link from
+       ``u_ispr0`` to ``u_ispr1`` at +372.5 ps setup (SS) and +76.9 ps hold
+       (FF); the run as a whole fails on the block's own paths
+       (``runs/pair_first.rst``).
    * - DR-16
      - An error arriving while its sticky bit was being cleared was erased by
        the second ``clk`` sample of the same clear.

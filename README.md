@@ -9,33 +9,66 @@ inverse DST-VII and reconstruction. The block is hardened in ASAP7 for
 1.0 GHz at SS with seven SRAM macros, and the chip places four copies in a
 row, chained by a 96-bit feeder bus that crosses each instance in two cycles.
 
-<img src="runs/ispr_placed.png" width="200" alt="placed ispr block: source and delay SRAMs on the west edge, reference SRAMs on the east edge">
+<img src="runs/ispr_final.png" width="200" alt="routed ispr block: source and delay SRAMs on the west edge, reference SRAMs on the east edge, routing on M2 to M4 shown">
+<img src="runs/ispr_pair_final.png" width="420" alt="ispr_pair: two block abstracts abutted west to east, port buffers and the M9 grid in the margin">
 
-The block after global placement (CI flow of commit 6eda675), 143.6 x 215.5 um: source and delay SRAMs on the west edge, reference SRAMs on the east edge.
+Left, the routed block (final database, fill included), 143.6 x 215.5 um;
+right, the pair, two blocks abutted with no channel in a 304.5 x 232.7 um
+die, whose margin holds the port buffers. Both pictures come from the runs
+named in the table below (`scripts/layout_picture.py`).
 
 ## State
 
-The block is not signed off. It has been taken through synthesis, floorplan,
-power grid, scan flop swap and global placement; clock trees, routing, the
-pair's layout and the full sign-off run are the next work. The RTL is not
-frozen.
+Both levels have been taken to GDS and through a whole `signoff run`. Neither
+is signed off: the block's run ends SIGNOFF OPEN with 24 checks passed and
+routing, ir, slack, electrical open; the pair's run is in `runs/pair_first.rst`.
+The RTL is frozen (see RTL freeze below).
 
-| target (specification) | measured | where it comes from |
-|---|---|---|
-| bit-exact with the C model | 12 of 12 bench runs pass on the RTL | `signoff run signoff/ispr.toml --only lock,design,bench`, commit 22b4b0c |
-| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | same run, `bench_candidate_cycles`, `bench_lanes` |
-| feeder crossing at most 2 cycles | 2 | same run, `bench_feeder_cycles` |
-| about 50,000 cells, lanes 2 to 4 by trial synthesis | 98,978 cells at LANES = 2 (144,256 at 4), so LANES = 2 | `runs/lanes.rst`, commit f13d209 |
-| 1.0 GHz at SS, func | placed setup WNS +0.8 ps, TNS 0, hold +11.8 ps (ideal clocks) | CI flow of commits 6eda675 and 2624ebd (`runs/place_lanes2.rst`) |
-| scan shift 200 MHz | placed setup WNS +561.6 ps, hold -3.7 ps before any hold repair (ideal clocks) | same run; hold open |
-| 56% starting utilization, 1.5 : 1 | 55.95%, 143.6 x 215.5 um die; the 34 items of the floorplan check pass | same run |
-| loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs |
-| insertion at most 350 ps, skew at most 80 ps | not measured yet (no clock tree) | open |
-| SLVT at most 28% of cells | 4.0% of the placed cells (4,009 of 101,386), 9.2% at synthesis | same run, `make check_vt` |
-| static IR drop 0.5% in the block | not measured yet | open |
-| Liberty within 10 ps of the routed block; abutment run at SS and FF | not started | open |
+Block figures come from the whole sign-off runs of the routed block (the
+route stage of the flow of commit 294439b, filled and extracted by the final
+stage of commit 5331500): run 2 (SIGNOFF OPEN) and the recording run 3
+(`runs/signoff.csv`), both on the tree of commit 5331500, unless another run
+is named.
 
-Open items with figures are in `signoff/pending`, and every run is in `runs/runs.rst` with a record of each run that decided something.
+| target (specification) | measured | where it comes from | state |
+|---|---|---|---|
+| bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | sign-off bench and gatesim, runs 2 and 3 | met |
+| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | runs 2 and 3, `bench_candidate_cycles`, `bench_lanes` | met |
+| feeder crossing at most 2 cycles | 2 | runs 2 and 3, `bench_feeder_cycles` | met |
+| about 50,000 cells, lanes 2 to 4 by trial synthesis | 99,470 synthesized cells at LANES = 2 (limit file 100,000) | runs 2 and 3, `synth_cells`; `runs/lanes.rst` | met |
+| 1.0 GHz at SS, func | setup WNS -12.6 ps, TNS -45.6 ps (9 endpoints) | runs 2 and 3, slack | open |
+| hold at every corner | func FF -15.2 ps (84 endpoints); shift removal -71.2 ps at the reset synchronizers | runs 2 and 3, slack | open |
+| scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist | `make scan_shift` on the final netlist; `make scan_shift_bad` fails as it must | met; shift hold open (above) |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | SS 289.0 to 339.5 ps, skew 50.5 ps; FF 192.1 to 251.6 ps, skew 59.5 ps (func and shift alike) | `make clock_check` on the final database and SPEF | met |
+| slew limits (Liberty 320 ps) | 100 pins over at SS, worst 1.371 ns; the rest scan enable pins at up to 350 ps | runs 2 and 3, electrical | open |
+| routing on M1 to M7, clean | one M4 spacing marker beside `u_src1.u_macro`; DRC deck clean on its windows | runs 2 and 3, routing and drc; `runs/route.rst` | open |
+| SLVT at most 28% of cells | 7.1% of 106,710 logic cells (7,629 SLVT) | `make check_vt_final` on the final database | met |
+| static IR drop 0.5% in the block | 3.82% on VDD, 2.37% on VSS | runs 2 and 3, ir | open |
+| block Liberty within 10 ps of the routed block | FF within; SS off by up to 16.0 ps and TT by 10.9 ps on `res_data[14]`, `[40]`, `[41]` clock-to-output | `make compare_views` | open |
+| pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks within 0.3 ps (clk) and 3.5 ps (aclk) | pair flow (`make pair_gds`), `runs/pair_first.rst` | met |
+| pair: flat timing at SS and FF in both modes | func SS setup -12.6 ps (the block's own paths, twice); func FF hold -15.2 ps; shift hold -48.1 ps (reset removal); feeder link +372.5 ps setup, +76.9 ps hold | `make pair_flat_timing` | open |
+| pair: IR drop 1.5% at the bump pitch of its documents | see `runs/pair_first.rst` | pair run | see record |
+| loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
+| coverage 90% of lines and branches | passes | runs 2 and 3, coverage | met |
+
+What the sign-off command does not measure is covered by the project's own
+checks: the scan shift simulation, the clock tree check, the SLVT share, the
+view comparison and the pair's flat timing (each seen to fail once on a bad
+input; `runs/flow_checks.rst`). Open items with their figures are in
+`signoff/pending`, every run is in `runs/runs.rst`, and each run that decided
+something has a record there.
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit 8666eb0, the last commit that
+changed `rtl/`: the block has been through routing and
+a whole `signoff run`, and so has the pair. The last whole runs called for
+no change of logic: the rtl check's unmatched transpose banks were a naming
+matter of synthesis, answered in the sign-off configuration. A later RTL
+change needs a reason from a report, a review or a failing test; the
+candidate already known is to declare the transpose banks as packed arrays,
+so that their flops keep entry names and the rtl check proves them instead
+of resting on its random runs.
 
 ## Layout of the repository
 
@@ -58,13 +91,31 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design and bench
-checks at both levels, the mutant check, the four-state Icarus check, the block's flow through
-global placement with placed timing in both modes and the floorplan check,
-and `signoff run --early` on both levels. Other targets: `make units` (unit
-benches), `make mutants`, `make synth floorplan pdn scan place place_timing`
-(one stage each, restarting from the previous stage's database),
-`make pair_synth`, `make cases`.
+It runs the model's self-test, the sign-off command's lock, design, bench
+and coverage checks at both levels, the mutant check, the four-state Icarus
+check, the block's flow through global placement with placed timing in both
+modes, the floorplan check, the SLVT share, and `signoff run --early` on
+both levels.
+
+The rest of the flow runs on request, since detailed routing of the block
+takes about three hours and 42 GB:
+
+- `make gds` builds the block from synthesis to GDS, one stage at a time
+  (`synth floorplan pdn scan place cts grt route final gds`); each stage
+  restarts from the previous stage's database and reruns only when the
+  content of its own inputs changed. `make eco` runs the ECO stage, which
+  is outside the chain to GDS (`runs/eco_first.rst`).
+- `make views compare_views clock_check check_vt_final scan_shift
+  scan_shift_bad scan_chains_bad` write the block's hand-off views and run
+  the project's own checks of the final database.
+- `make pair_gds pair_flat_timing` builds the pair on the block's views and
+  times both levels flat.
+- `make signoff` runs all of the above that follows the block's GDS, with
+  `signoff run` on both levels, and lists every part that failed.
+- `make units` (unit benches), `make mutants`, `make cases`.
+
+Run one make at a time on the flow: the stage stamps are safe side by side,
+but two makes would still build the same stage twice.
 
 Tools it needs, all installed on the `chip` machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
