@@ -54,11 +54,8 @@ stage = "layout"
 reason = "scan chains are stitched in each block's layout; the RTL ties scan_out low and leaves scan_in unread"
 
 # Bump feed points, three on the M9 strap under each bump; the pair's power
-# grid stage checks them against its own bump sites. Each block draws the
-# power that its own whole sign-off run measured (101.07 mW, runs/signoff.csv),
-# since its Liberty views carry none.
+# grid stage checks them against its own bump sites
 [power]
-macro_mw = { ispr = 101.07 }
 sources.VDD = [
   ["M9", 26.380, 27.270], ["M9", 31.780, 27.270], ["M9", 37.180, 27.270], ["M9", 58.780, 27.270],
   ["M9", 64.180, 27.270], ["M9", 69.580, 27.270], ["M9", 91.180, 27.270], ["M9", 96.580, 27.270],

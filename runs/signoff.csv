@@ -1,0 +1,18 @@
+name,figure,value
+ispr,bench_candidate_cycles,128
+ispr,bench_feeder_cycles,2
+ispr,bench_lanes,2
+ispr,candidate_lane_cycles,256
+ispr,cell_area_um2,15909.9
+ispr,core_area_um2,30013.4
+ispr,die_area_um2,30937
+ispr,excepted_endpoints,12
+ispr,exceptions,6
+ispr,hold_slack_ns,-0.071221
+ispr,max_delays_ns,3
+ispr,period_ns,1
+ispr,power_mw,101.071
+ispr,setup_slack_ns,-0.012625
+ispr,synth_cells,99470
+ispr,timed_endpoints,80374
+ispr,wire_length_um,626188
