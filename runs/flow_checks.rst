@@ -44,3 +44,42 @@ committed file changed.
 The first version of the off-grid test moved a macro by 1 nm and passed,
 because the manufacturing grid of ASAP7 is 1 nm. The check now asks for the
 site and row grid of the core, and the same input fails as shown.
+
+Checks of the final database
+----------------------------
+
+These checks run on the routed block's final database and netlist
+(``make check_vt_final clock_check compare_views scan_shift``). Each was
+run once on an input that must fail, without a committed file changing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - SLVT share (``scripts/check_vt.tcl``)
+     - the final database with the limit lowered to 5% (``VT_LIMIT_PCT=5``)
+     - ``FAIL vt/slvt 7.1% of 106710 logic cells (7629 SLVT; 157796
+       fillers, decaps and taps left out), limit 5.0%``; at 28% it passes
+   * - clock tree (``scripts/check_clock_tree.tcl``)
+     - SS, func, with limits of 300 ps insertion, 40 ps skew and 200 ps
+       clock-path slew (``CLOCK_CHECK_MAX_*``)
+     - ``FAIL ss func: 16 faults``; 21 clock pins over 200 ps, worst
+       292.8 ps at ``clkbuf_leaf_7_clk/A``. At the specification's limits
+       all four runs pass
+   * - scan shift (``scripts/scan_shift.sh``)
+     - ``make scan_shift_bad``: a copy of the final netlist with the scan
+       input of one flop of chain 2 taken from chain 3
+     - chain 2 fails and the other seven pass; the clean netlist passes
+       all eight
+   * - view comparison (``scripts/compare_views.tcl``)
+     - none was needed: the hand-off views of the final database fail it
+       at SS (10 figures, up to 16.0 ps) and TT (4 figures, up to 10.9 ps)
+       on the clock-to-output of ``res_data[14]``, ``[40]`` and ``[41]``
+     - open item; FF passes
+   * - flat timing of the pair (``scripts/flat_timing.tcl``)
+     - the pair's SPEF in place of the block's (``doc/pair.rst``)
+     - fails on unannotated outputs; on the real inputs it fails too
+       (negative slack, and 336 unannotated drivers, which are SRAM read
+       data bits that drive no load)

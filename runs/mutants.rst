@@ -206,3 +206,44 @@ these checks. No draw gave a mutant inside the ``clk`` reset
 synchronizer, so that check was only seen to fail on the hand-made copy. The
 mutant check reads the RTL without its assertions, so a mutant that only an
 assertion would catch counts as a survivor here.
+
+Survivors of the whole runs on the routed block and the pair
+-----------------------------------------------------------
+
+The mutant check passed its bars in the block's whole runs (runs 1 to 3 of
+the routed block, ``runs/signoff_first.rst``) and in the pair's first whole
+run, but left survivors. Each needs a better test; none has one yet, so all
+are open. The proposed test is reasoning only and has not been tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, survivor
+     - change
+     - test that should catch it
+   * - block 22, pair 20
+     - the clock of ``u_pred.u_gate.u_icg`` inverted
+     - a unit bench of the prediction stage that checks the cycle at which
+       its gated registers load after the enable rises; the zero-delay bench
+       takes an inverted clock as a half-cycle shift
+   * - block 91
+     - ``u_feeder.read_pointer[1]`` stuck at 0 in its increment
+     - the feeder unit test with more than two entries waiting in the local
+       FIFO for the same instance, and a check of the order in which they
+       leave
+   * - pair 0
+     - ``pend_valid[cmd_ctx]`` stuck at 0 in ``cmd_pending_full``
+     - a pair bench run that sends a second command to a context whose
+       pending slot is full, and expects it to wait
+   * - pair 1
+     - ``u_axi.clear_seen[3]`` stuck at 0
+     - the pair bench's error run with a clear of error bit 3 over AXI
+   * - pair 12
+     - ``u_result.head_valid`` stuck at 1 in ``head_open``
+     - a pair bench run with the result port stalled while the head entry is
+       empty
+   * - pair 91, 98, 101
+     - SSD context, output half and source read enable controls stuck at 1
+     - the block's bench catches these (they did not survive there); the
+       pair's bench runs only six cases, so the pair should run the block's
+       stall and context cases on each instance
