@@ -83,8 +83,9 @@ runs passed, unless another run is named.
        pair.
      - ``signoff run`` ir at both levels. Open: the block reads 3.82% on
        VDD and 2.37% on VSS against its 0.5% (whole sign-off runs of the
-       routed block, ``runs/signoff_first.rst``); the pair's figure is in
-       ``runs/pair_first.rst``.
+       routed block, ``runs/signoff_first.rst``), and the pair 2.47% on VDD
+       against its 1.5% at 32.4 um bump pitch, where its own placed
+       estimate had read 1.19% (``runs/pair_first.rst``).
    * - DR-09
      - A one-cycle ``clk`` event between two ``aclk`` samples was lost.
      - medium

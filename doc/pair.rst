@@ -178,6 +178,18 @@ exactly those points (189 on each rail), or the stage stops. Sign-off's
 figure that counts. The placement stage fails when its own estimate passes
 1.5%.
 
+Sign-off's first whole runs on the pair disagree with this estimate. With
+each block drawing the 101.1 mW of its own run, the ``ir`` check reads
+2.47% on VDD (17.3 mV inside ``u_ispr0``) against the pair's 1.5%, and VSS
+within it (``runs/pair_first.rst``). The causes were not separated. The
+estimate above drew the current at the blocks' M8 pins and took about
+0.35 ohm a square on M9, where sign-off's own help text gives M9 0.4 ohm a
+square; and sign-off sees each bump only at the three feed points listed
+for it on one strap. The
+next grid should give each 16 um pad feed points on every strap under it,
+and then the pitch should be sized again against sign-off's figure rather
+than this estimate.
+
 Timing
 ------
 
