@@ -126,8 +126,8 @@ placement, global-route or extracted parasitics as the stage has them.
      - 1 (M4 spacing)
      -
      - route.rst
-   * - final: fill and extraction of the routed database (commit 945b7de before its ECO chain); whole sign-off runs 1 and 2
-     - final, GDS, sign-off FAIL then OPEN
+   * - final: fill and extraction of the routed database (commit 945b7de before its ECO chain); whole sign-off runs 1 to 4
+     - final, GDS, sign-off FAIL (run 1), then OPEN (run 4)
      - -12.6 / -45.6
      - shift hold and removal: see hold
      - -15.2 / -71.2 (removal at the reset synchronizers)
@@ -144,8 +144,8 @@ placement, global-route or extracted parasitics as the stage has them.
      - out of memory; then 2.2 million in the first iteration, stopped
      -
      - eco_first.rst
-   * - pair on the final block views: floorplan to GDS and flat timing
-     - pair final, GDS; flat timing FAIL
+   * - pair on the final block views: floorplan to GDS, flat timing, whole sign-off runs 1 and 2
+     - pair final, GDS; flat timing FAIL; sign-off FAIL (ir 2.47%)
      - flat -12.6 / -91.2 (the block's own paths, twice)
      - flat shift hold -48.1 (reset removal)
      - flat +7.5 SS / -15.2 FF

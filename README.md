@@ -19,42 +19,52 @@ named in the table below (`scripts/layout_picture.py`).
 
 ## State
 
-Both levels have been taken to GDS and through a whole `signoff run`. Neither
-is signed off: the block's run ends SIGNOFF OPEN with 24 checks passed and
-routing, ir, slack, electrical open; the pair's run is in `runs/pair_first.rst`.
+Both levels have been taken to GDS and through whole `signoff run`s. Neither
+is signed off. The block's last whole run (run 4) ends SIGNOFF OPEN: 25
+checks pass, and routing, ir, slack and electrical are open. The pair's
+recording run passes 24 checks; ir fails (now a pending row), and lvs,
+slack and levels are open (`runs/pair_first.rst`).
 The RTL is frozen (see RTL freeze below).
 
 Block figures come from the whole sign-off runs of the routed block (the
-route stage of the flow of commit 294439b, filled and extracted by the final
-stage of commit 5331500): run 2 (SIGNOFF OPEN) and the recording run 3
-(`runs/signoff.csv`), both on the tree of commit 5331500, unless another run
-is named.
+route stage of the flow of commit 294439b, filled and extracted by the
+final stage as it is at commit 5331500): the recording run 3 on the tree of
+commit 5331500 (`runs/signoff.csv`) and run 4 on the tree of commit 25cf0eb,
+which read the same figures. Pair figures come from the pair's recording
+run 2 on the tree of commit 25cf0eb, and from the pair flow and flat timing
+of `runs/pair_first.rst`.
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
-| bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | sign-off bench and gatesim, runs 2 and 3 | met |
-| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | runs 2 and 3, `bench_candidate_cycles`, `bench_lanes` | met |
-| feeder crossing at most 2 cycles | 2 | runs 2 and 3, `bench_feeder_cycles` | met |
-| about 50,000 cells, lanes 2 to 4 by trial synthesis | 99,470 synthesized cells at LANES = 2 (limit file 100,000) | runs 2 and 3, `synth_cells`; `runs/lanes.rst` | met |
-| 1.0 GHz at SS, func | setup WNS -12.6 ps, TNS -45.6 ps (9 endpoints) | runs 2 and 3, slack | open |
-| hold at every corner | func FF -15.2 ps (84 endpoints); shift removal -71.2 ps at the reset synchronizers | runs 2 and 3, slack | open |
+| bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | sign-off bench and gatesim, runs 3 and 4 | met |
+| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | runs 3 and 4, `bench_candidate_cycles`, `bench_lanes` | met |
+| feeder crossing at most 2 cycles | 2 | runs 3 and 4, `bench_feeder_cycles` | met |
+| about 50,000 cells, lanes 2 to 4 by trial synthesis | 99,470 synthesized cells at LANES = 2 (limit file 100,000) | runs 3 and 4, `synth_cells`; `runs/lanes.rst` | met |
+| 1.0 GHz at SS, func | setup WNS -12.6 ps, TNS -45.6 ps (9 endpoints) | runs 3 and 4, slack | open |
+| hold at every corner | func FF -15.2 ps (84 endpoints); shift removal -71.2 ps at the reset synchronizers | runs 3 and 4, slack | open |
 | scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist | `make scan_shift` on the final netlist; `make scan_shift_bad` fails as it must | met; shift hold open (above) |
 | insertion at most 350 ps, skew at most 80 ps, both clocks | SS 289.0 to 339.5 ps, skew 50.5 ps; FF 192.1 to 251.6 ps, skew 59.5 ps (func and shift alike) | `make clock_check` on the final database and SPEF | met |
-| slew limits (Liberty 320 ps) | 100 pins over at SS, worst 1.371 ns; the rest scan enable pins at up to 350 ps | runs 2 and 3, electrical | open |
-| routing on M1 to M7, clean | one M4 spacing marker beside `u_src1.u_macro`; DRC deck clean on its windows | runs 2 and 3, routing and drc; `runs/route.rst` | open |
+| slew limits (Liberty 320 ps) | 100 pins over at SS, worst 1.371 ns; the rest scan enable pins at up to 350 ps | runs 3 and 4, electrical | open |
+| routing on M1 to M7, clean | one M4 spacing marker beside `u_src1.u_macro`; DRC deck clean on its windows | runs 3 and 4, routing and drc; `runs/route.rst` | open |
 | SLVT at most 28% of cells | 7.1% of 106,710 logic cells (7,629 SLVT) | `make check_vt_final` on the final database | met |
-| static IR drop 0.5% in the block | 3.82% on VDD, 2.37% on VSS | runs 2 and 3, ir | open |
+| static IR drop 0.5% in the block | 3.82% on VDD, 2.37% on VSS | runs 3 and 4, ir | open |
 | block Liberty within 10 ps of the routed block | FF within; SS off by up to 16.0 ps and TT by 10.9 ps on `res_data[14]`, `[40]`, `[41]` clock-to-output | `make compare_views` | open |
-| pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks within 0.3 ps (clk) and 3.5 ps (aclk) | pair flow (`make pair_gds`), `runs/pair_first.rst` | met |
+| pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks 63.7 ps on both at SS (clk) and 62.8 and 59.3 ps (aclk) | pair flow (`make pair_gds`), `runs/pair_first.rst` | met |
 | pair: flat timing at SS and FF in both modes | func SS setup -12.6 ps (the block's own paths, twice); func FF hold -15.2 ps; shift hold -48.1 ps (reset removal); feeder link +372.5 ps setup, +76.9 ps hold | `make pair_flat_timing` | open |
-| pair: IR drop 1.5% at the bump pitch of its documents | see `runs/pair_first.rst` | pair run | see record |
+| pair: IR drop 1.5% at the bump pitch of its documents | 2.47% on VDD (17.3 mV in `u_ispr0`), VSS within, at 32.4 um bump pitch with each block at 101.1 mW; the flow's placed estimate read 1.19% | pair run 2, ir | open |
+| pair: sign-off checks of its own layout | routing clean (0 router violations), DRC deck clean, lvs finds two output ports shorted inside each block (`s_axi_bresp[0]` to `s_axi_rresp[0]`, one tie cell) | pair run 2 | open (lvs) |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
-| coverage 90% of lines and branches | passes | runs 2 and 3, coverage | met |
+| coverage 90% of lines and branches | passes | runs 3 and 4, coverage | met |
 
 What the sign-off command does not measure is covered by the project's own
 checks: the scan shift simulation, the clock tree check, the SLVT share, the
 view comparison and the pair's flat timing (each seen to fail once on a bad
-input; `runs/flow_checks.rst`). Open items with their figures are in
+input; `runs/flow_checks.rst`). One item is open because the sign-off
+command can't serve the design: the pair's slack check takes its port
+budgets from the pair's own clock pins and leaves out the blocks' inner
+clock latency, so every port path misses by about 300 ps (`tool:` row
+`ispr_pair:slack`); the pair's flat timing stands in for it, and fails
+on its own (table above). Open items with their figures are in
 `signoff/pending`, every run is in `runs/runs.rst`, and each run that decided
 something has a record there.
 
