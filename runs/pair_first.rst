@@ -96,3 +96,8 @@ OPEN). Each block then counted with the 101.1 mW of its own run, and the
 pair's 1.5%, where the flow's placed estimate had read 1.19%
 (``doc/pair.rst``, Power grid and bumps). Its verdict and figures are in
 ``runs/signoff.csv`` and in the README's table.
+
+Run 3, whole and without --record, on the tree of commit 6b00812 (the
+pair's ir miss listed, the record row gone), ends SIGNOFF OPEN: 25 checks
+pass; ir, lvs, slack and levels are open
+(runs/excerpts/signoff_pair_run3.txt).

@@ -22,8 +22,8 @@ named in the table below (`scripts/layout_picture.py`).
 Both levels have been taken to GDS and through whole `signoff run`s. Neither
 is signed off. The block's last whole run (run 4) ends SIGNOFF OPEN: 25
 checks pass, and routing, ir, slack and electrical are open. The pair's
-recording run passes 24 checks; ir fails (now a pending row), and lvs,
-slack and levels are open (`runs/pair_first.rst`).
+last whole run (run 3, tree of commit 6b00812) ends SIGNOFF OPEN: 25 checks
+pass, and ir, lvs, slack and levels are open (`runs/pair_first.rst`).
 The RTL is frozen (see RTL freeze below).
 
 Block figures come from the whole sign-off runs of the routed block (the
