@@ -144,8 +144,8 @@ placement, global-route or extracted parasitics as the stage has them.
      - out of memory; then 2.2 million in the first iteration, stopped
      -
      - eco_first.rst
-   * - pair on the final block views: floorplan to GDS, flat timing, whole sign-off runs 1 and 2
-     - pair final, GDS; flat timing FAIL; sign-off FAIL (ir 2.47%)
+   * - pair on the final block views: floorplan to GDS, flat timing, whole sign-off runs 1 to 3
+     - pair final, GDS; flat timing FAIL; sign-off FAIL (runs 1, 2), OPEN (run 3)
      - flat -12.6 / -91.2 (the block's own paths, twice)
      - flat shift hold -48.1 (reset removal)
      - flat +7.5 SS / -15.2 FF
