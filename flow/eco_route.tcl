@@ -21,8 +21,15 @@ foreach net [$block getNets] {
 # made the router lay new track wires over the old ones of every net. They
 # are put back after the routing, because the next ECO session's incremental
 # global route gave a changed net no guide when its neighbours had none.
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::Rect box $x0 $y0 $x1 $y1] $congested
+  }
+}
+
 if {$open_nets} {
-  set kept {}
+  set kept [dict create]
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
     set guides {}
@@ -31,7 +38,7 @@ if {$open_nets} {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] \
         [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
     }
-    lappend kept $net $guides
+    dict set kept $net $guides
     $net clearGuides
   }
   # The first iteration walks every routing window of the die however few
@@ -40,13 +47,29 @@ if {$open_nets} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set drc_report $report_dir/eco_${mode}_drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
-  set_thread_count $threads
-  foreach {net guides} $kept {
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::Rect box $x0 $y0 $x1 $y1] $congested
+  # The router can stop with DRT-1231 on a pin of a net that kept its wires,
+  # when a new or moved cell beside it takes the pin's access. That net then
+  # loses its wires and gets its guides back, and the routing runs again.
+  set restarts 0
+  while {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
+    if {![regexp {No access point for (\S+)/([A-Za-z0-9_]+)} $message -> inst_name pin_name] || $restarts == 5} {
+      error $message
     }
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || ![dict exists $kept $net]} {
+      error $message
+    }
+    utl::warn FLW 116 "no access point for $inst_name/$pin_name: net [$net getName] is routed again"
+    odb::dbWire_destroy [$net getWire]
+    restore_guides $net [dict get $kept $net]
+    dict unset kept $net
+    incr restarts
+  }
+  set_thread_count $threads
+  dict for {net guides} $kept {
+    restore_guides $net $guides
   }
   set markers 0
   if {[file exists $drc_report]} {
