@@ -67,7 +67,10 @@ set routing_adjustment 0.25
 # on M2 and M3, and under 2% of the wire on M6 and M7, so global routing
 # leaves more of M2 and M3 free and lifts longer nets up.
 set routing_layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
-set route_iterations 30
+# The first route spent its iterations after the seventh on one marker and
+# the rebuild's on six; the route stage ends after ten, and the ECO stage
+# routes the nets of the markers left (runs/route.rst, What was learnt).
+set route_iterations 10
 set route_threads 12
 
 # finish
@@ -112,7 +115,6 @@ set clock_gate_threshold 100
 set setup_margin 5
 set hold_margin 10
 set grt_setup_margin 20
-set grt_hold_margin 20
 set slew_margin 10
 set removal_margin 10
 set removal_delay_cell HB4xp67_ASAP7_75t_L
