@@ -266,12 +266,154 @@ writes one after every iteration, so that the next run shows them.
 
 The second iteration left 4,245 violations (4,387 on the first pass) after
 38.6 min, on a machine that also ran the CI test beside it, with a peak of
-40.6 GB. The run was ended with the working session after that iteration,
+40.6 GB. That run was ended with its working session after that iteration,
 so no routed database came of it.
 
-Not yet run
------------
+Detailed route of the rebuild
+-----------------------------
 
-A finished detailed route of the rebuild, the ECO stage, the final stage,
-the clock check, the views and sign-off of both levels on the rebuild are
-not in this record. ``make route`` restarts from ``grt.odb``.
+The machine was replaced before the next session, so the whole flow ran
+again from synthesis on the settings of commit 271b330, which differ from
+those of the earlier run only in the route stage's iteration count (ten) and
+in a setting that no stage read. Every stage repeated its figures: the tree
+at 317.6 to 363.8 ps before extraction (skew 46.2 ps), global routing at
+-4.1 ps setup and +7.8 ps hold in the functional mode, and the detailed
+route's first two iterations at 30,486 and 4,245 violations. Synthesis to
+global routing took 1 h 20 min on four threads; the CI test ran beside it
+on a clean clone of commit 271b330 and passed in 24.1 min.
+
+The route stage ran on 12 threads with a peak of 43.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - elapsed (min)
+   * - 0
+     - 30,486
+     - 29.0
+   * - 1
+     - 4,245
+     - 39.4
+   * - 2
+     - 2,878
+     - 32.4
+   * - 3
+     - 180
+     - 21.7
+   * - 4
+     - 29
+     - 13.9
+   * - 5
+     - 8
+     - 15.2
+   * - 6
+     - 6
+     - 11.4
+   * - 7
+     - 6
+     - 8.4
+   * - 8
+     - 0
+     - 27.5
+
+The eighth iteration cleared the last six markers, and the router stopped
+there with no violation, after 3 h 19 min in all (29 h 6 min of CPU). The
+late iterations used few of the 12 threads: iteration 5 took 20 min of CPU
+in 15 min. Of the 643,312 um of wire, M2 holds 134,676, M3 269,628, M4
+111,528, M5 99,199, M6 15,340 and M7 12,938 um (1,077,316 vias).
+``check_antennas`` found nothing to judge, since the kit's technology LEF has
+no antenna rules.
+
+Where the markers sit
+~~~~~~~~~~~~~~~~~~~~~
+
+The route stage wrote its markers after each iteration, and
+``scripts/route_markers.tcl`` sorted them against the macro outlines of the
+floorplan (within 3 um of a macro), the rails, the nets of the scan enable
+tree, the clock nets, and 15 um columns and 20 um rows of the die. It fails
+on a line of a marker file that it cannot read (seen on a hand-made file)
+and on a missing or empty file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after iteration
+     - markers
+     - M2 / M3 / M4
+     - within 3 um of a macro
+     - on a rail
+     - scan enable tree
+     - clock
+     - densest column (um)
+   * - 1
+     - 4,245
+     - 1,899 / 1,767 / 311
+     - 50
+     - 1,210
+     - 722
+     - 297
+     - x 15-30: 828; x 105-120: 640
+   * - 2
+     - 2,878
+     - 1,290 / 1,152 / 237
+     - 45
+     - 789
+     - 530
+     - 221
+     - x 15-30: 598; x 105-120: 445
+   * - 3
+     - 180
+     - 41 / 80 / 43
+     - 5
+     - 43
+     - 27
+     - 43
+     - x 15-30: 119, of which most at y 140-180
+   * - 4
+     - 29
+     - 3 / 14 / 10
+     - 0
+     - 5
+     - 17
+     - 4
+     - x 105-120: 15 (y 40-60)
+   * - 7
+     - 6
+     - 1 / 3 / 2
+     - 0
+     - 2
+     - 0
+     - 3
+     - x 15-30: 5
+
+After the second iteration the markers lie all over the standard-cell
+area. One in a hundred is at a macro, so the macro pins are not the cause,
+and the two densest columns are the strips just inside the two SRAM
+columns (west column to x 17.8 um, east column from x 134.1 um), where the
+SRAM data nets fan into the logic. The types are end-of-line keep-outs,
+spacing and rechecks on M2 and M3, the pin access of the cells. Over a
+quarter involve a rail, and one in six a net of the scan enable tree,
+whose leaf buffers drive 10 um tiles of scan flops in the same rows.
+
+After the fourth iteration what is left is local: the cluster of the third
+iteration sits 5 to 12 um east of the source SRAMs (``u_src0``, ``u_src1``
+at x 1.08 to 17.8 um, y 140.4 to 185.76 um), and by the seventh six
+markers stay put, none at a macro::
+
+    Short on M2 at (26.0860, 7.9380): net:_027072_ net:net15941
+    Short on M4 at (71.7200, 67.2180): net:VDD net:net17498
+    Short on M3 at (23.1270, 183.3130): net:net16820 net:VDD
+    Metal Spacing on M3 at (23.3820, 155.3710): net:_086522_ net:clknet_1_0__leaf__086529_
+    Metal Spacing on M3 at (23.3820, 155.3790): net:_086522_ net:clknet_1_0__leaf__086529_
+    Metal Spacing on M4 at (23.6530, 155.4960): net:_086511_ net:clknet_1_0__leaf__086474_
+
+The seam marker of the first pass between the source SRAMs is gone. What
+the next run would change because of this: the early markers are the cells'
+pin access in the full rows beside the SRAM columns, which the iterations
+clear in any case, so the route stage now ends after ten iterations and
+the ECO stage routes the nets of the markers left; that saves the
+iterations that moved nothing (iterations 7 to 29 of the first pass). A
+lower cell density in the 15 um strips beside the SRAM columns would cut
+the first iterations' count, which we have not tried.
