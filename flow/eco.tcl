@@ -134,9 +134,11 @@ foreach name [slew_violators] {
 }
 
 # check_placement sets up the placer's grid, without which the placement
-# of the first new tie cell stopped the session (SIGFPE in dpl). It passes
-# only while no cell has been added, so the tie cells come first.
-if {[llength $ties]} { check_placement }
+# of the first new tie cell stopped the session (SIGFPE in dpl), and so did
+# the first removal delay cell after the slew repair on the rebuild
+# (dpl::Opendp::pointOffMacro under insert_buffer). It passes only while no
+# cell has been added, so it runs here, before any repair.
+check_placement
 foreach port $ties {
   repair_tie_fanout -separation 0 [lindex [get_lib_pins */$port] 0]
 }

@@ -5,6 +5,10 @@ source flow/timing.tcl
 source flow/checks.tcl
 read_db $stage_dir/eco.odb
 
+# grid vias whose cuts stand out of their straps (flow/pg_vias.tcl)
+source flow/pg_vias.tcl
+remove_outstanding_pg_vias {M6-M7 M7-M8}
+
 # Filler and decap cells in every gap left in the rows
 filler_placement $filler_cells
 global_connect

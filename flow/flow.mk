@@ -61,7 +61,7 @@ INPUTS_grt := flow/grt.tcl flow/repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW
 INPUTS_route := flow/route.tcl $(FLOW_COMMON)
 INPUTS_eco := flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_eco_route := flow/eco_route.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-INPUTS_final := flow/final.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_final := flow/final.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
