@@ -318,7 +318,7 @@ The route stage ran on 12 threads with a peak of 43.4 GB:
      - 0
      - 27.5
 
-The eighth iteration cleared the last six markers, and the router stopped
+Iteration 8, the ninth, cleared the last six markers, and the router stopped
 there with no violation, after 3 h 19 min in all (29 h 6 min of CPU). The
 late iterations used few of the 12 threads: iteration 5 took 20 min of CPU
 in 15 min. Of the 643,312 um of wire, M2 holds 134,676, M3 269,628, M4
@@ -417,3 +417,81 @@ the ECO stage routes the nets of the markers left; that saves the
 iterations that moved nothing (iterations 7 to 29 of the first pass). A
 lower cell density in the 15 um strips beside the SRAM columns would cut
 the first iterations' count, which we have not tried.
+
+Sign-off of the routed rebuild before its ECO
+---------------------------------------------
+
+With the ECO chain not yet through, the routed database was filled,
+extracted and streamed by the final stage's own script as it stood at
+commit 6621be1 (``flow/final.tcl`` reading ``routed.odb`` in place of
+``eco.odb``, in a scratch variant of the flow), and ``signoff run`` judged
+it with the block's configuration pointed at that GDS and database (a
+scratch copy of ``signoff/ispr.toml`` that changes only those two paths).
+This is a measurement of the rebuild before its ECO, not the block's
+sign-off run: it is not in ``runs/signoff.csv``, and its ``record`` check
+failed for that reason alone. It took 21.5 min.
+
+Verdict SIGNOFF FAIL, 24 checks passed, failed drc, slack, clocks,
+electrical and record::
+
+    PASS  ir           drop/VDD 0.33829 % (at most 1.25), 2.37 mV at u_ref1.u_macro
+                       drop/VSS 0.88857 % (at most 1.25), 6.22 mV at clkdly_66917752 (12.474, 138.24)
+    PASS  routing      0 of 104308 signal nets open; 0 violations; 0 shorts
+    PASS  lvs          0 shorts; 0 of 104310 nets open; 0 of 490 ports lack their label
+    PASS  power        101.1 mW on the run test=workload, mode func, corner TT
+    FAIL  electrical   slew/func/SS: 44 pins over; worst u_recon.level_delay[117]$_DFF_P_/SE 0.3679 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.011075 ns; 6 of 31993 endpoints miss, by 0.02909 ns in all
+                       hold/func/FF: -0.000811 ns; 2 of 31991 endpoints miss
+                       hold/shift/FF: -0.000811 ns; 2 of 47806 endpoints miss
+    FAIL  drc          rule/V7.AUX.1: 2 of 'V7 must be inside M7 and M8' at (1.15, 188.02), (1.22, 188.02)
+    FAIL  clocks       slew/func/TT: 134.47 ps (at most 60), u_fdst.u_core.pass1_data[5]$_DFF_P_/CLK; 6 of 15568 pins over
+                       (the same in shift mode)
+
+figures: synth_cells=97400, cell_area_um2=15617, die_area_um2=30937,
+wire_length_um=643,310, power_mw=101.13.
+
+What it settles and what it leaves:
+
+- The grid holds: 0.34% on VDD and 0.89% on VSS against 1.25%, where the
+  first pass read 3.82% and 2.37%. The estimate at placement
+  (``runs/grid.rst``) had read 1.07% and 0.98%.
+- Routing and lvs pass: no marker, no short, and the two output ports of
+  the single tie cell are apart.
+- Slack and electrical are what the ECO stage is there for: the shift
+  session below mends the 44 scan enable pins, the hold, and the removal
+  margin at one reset synchronizer.
+- drc: one VSS via from M7 to M8 at x 1.08 um, y 187.99 um has its two
+  cuts outside the metal. The M7 strap there starts just above the halo of
+  the west SRAM column, 30 nm below the end of the M8 strap that it
+  crosses, and the grid generator still put a via on that sliver. The final
+  stage now removes grid vias on M6 to M8 whose cuts stand out of their
+  straps (``flow/pg_vias.tcl``); on this database it removed that via and
+  one more of the same kind at x 11.672 um. The grid stage itself is not
+  changed, since that reruns every stage after it.
+- clocks: six clock pins under ``u_fdst.u_core`` at 134 ps of slew at TT
+  against 60 ps. Their cause has not been read yet.
+
+ECO, shift session
+------------------
+
+The first run of ``eco.tcl`` in shift mode on this routed database stopped
+with SIGFPE in the placer (``dpl::Opendp::pointOffMacro`` under
+``insert_buffer``) at the first removal delay cell, after the slew repair
+had added 29 buffers: the placer's grid is set up only by
+``check_placement``, which ran only when tie cells were needed. It now runs
+at the start of every ECO session, before any cell is added. The second
+run went through::
+
+    [INFO FLW-0100] before the ECO, shift mode: setup 554.6 ps, hold -0.8 ps, 44 slew or load violations
+    [INFO FLW-0100] after slew repair, shift mode: setup 554.6 ps, hold -0.8 ps, 0 slew or load violations
+    [INFO FLW-0103] net21575: removal slack 34.3 ps after 1 delay cells
+    [INFO FLW-0100] after hold repair, shift mode: setup 554.6 ps, hold 5.0 ps, 0 slew or load violations
+    [INFO FLW-0108] 58 cells new, moved or resized; 102 nets to route again (0 named by the router's violations)
+
+Not yet run
+-----------
+
+The ECO's routing of both modes, its functional session, the final stage
+on ``eco.odb``, the clock check, the views and the block's recorded
+sign-off run, and the whole pair on the rebuilt block. ``make gds``
+continues from ``eco_shift_placed.odb`` while build/ is kept.

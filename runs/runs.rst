@@ -180,6 +180,15 @@ placement, global-route or extracted parasitics as the stage has them.
      -
      - 97,407 cells from synthesis (Yosys)
      - rebuild.rst, grid.rst
+   * - rebuild on a replaced machine (flow of commit 271b330): synthesis to detailed route, then fill, extraction and a scratch sign-off run of the routed database before its ECO; ECO shift session (commit of this record)
+     - detailed route, 0 violations after iteration 8 (3 h 19 min, 43.4 GB); sign-off FAIL before the ECO (drc, slack, clocks, electrical; 24 passed)
+     - -11.1 / -29.1 (sign-off, extracted)
+     - +554.6 (flow's extraction)
+     - -0.8 / -0.8 (sign-off); +5.0 shift after the ECO's shift session, not yet routed
+     - none
+     - 0 (router and sign-off routing); drc deck: 1 grid via (V7.AUX.1)
+     - 15,617 um2 of cells; IR 0.338% VDD, 0.889% VSS; 101.1 mW
+     - rebuild.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

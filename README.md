@@ -19,53 +19,45 @@ named in the table below (`scripts/layout_picture.py`).
 
 ## State
 
-Both levels have been taken to GDS and through whole `signoff run`s, and
-neither is signed off. The block's last whole run (run 4) ended SIGNOFF
-OPEN with 25 checks passed and routing, ir, slack and electrical open; the
-pair's (run 3, tree of commit 6b00812) ended SIGNOFF OPEN with ir, lvs,
-slack and levels open (`runs/signoff_first.rst`, `runs/pair_first.rst`).
+Neither level is signed off. The block has been rebuilt from synthesis
+with a fix at the cause of each miss of the first pass (`runs/rebuild.rst`):
+a tie cell for every constant pin, packed transpose banks that the rtl
+check proves, a new power grid (`runs/grid.rst`), repair of both modes
+before routing, a clock tree that keeps the SRAM clock pins and splits the
+largest clock gates, a gap at the seam of the source SRAMs and global-route
+adjustments. The rebuild routed with no violation, and a sign-off run of
+that routed database before its ECO (a scratch run on the tree of commit
+6621be1, not the recorded run) ended SIGNOFF FAIL with 24 checks passed:
+ir, routing and lvs pass, and drc (one grid via), slack (-11.1 ps setup,
+-0.8 ps hold), electrical (44 scan enable pins) and clocks (six clock pins
+at 134 ps of slew at TT) fail. The ECO stage, which repairs slack and slew
+on extracted values, has run its shift session; its routing, its
+functional session, the final database after it and the block's recorded
+sign-off run are not yet done, nor is the pair on the rebuilt block. The
+final stage now removes the grid via that drc found (`flow/pg_vias.tcl`).
 
-The block is being rebuilt from synthesis with a fix at the cause of each
-of those misses (`runs/rebuild.rst`): a tie cell for every constant pin
-(the single tie-low net shorted two output ports in the pair and made the
-1.371 ns slew), packed transpose banks that the rtl check proves, a new
-power grid (`runs/grid.rst`), repair of both modes before routing with
-margins measured on the first routed block, a clock tree that keeps the
-SRAM clock pins and splits the largest clock gates, a gap at the seam of
-the source SRAMs and global-route adjustments that lift wire off M2 and
-M3. An ECO stage on extracted values now stands in the chain to GDS
-(`runs/eco.rst`). The rebuild has reached global routing; its routed,
-extracted figures and its sign-off runs are not yet in, so the table
-below still gives the first pass's figures, except where a row names a
-newer run. The pair's grid was redrawn for its new 0.75% share
-(`runs/pair_ir.rst`), and the views, the view comparison, the timing
-through the views and the hand-off were added (`runs/views.rst`,
-`runs/abutment.rst`, `doc/integration.rst`). The locked limits changed
-the IR split to 1.25% in the block and 0.75% in the pair and fixed the
-outline at 143.586 x 215.46 um. The RTL is frozen (see RTL freeze below).
-
-Block figures of the first pass come from the whole sign-off runs of the
-routed block (the route stage of the flow of commit 294439b, filled and
-extracted by the final stage as it is at commit 5331500): the recording
-run 3 on the tree of commit 5331500 (`runs/signoff.csv`) and run 4 on the
-tree of commit 25cf0eb, which read the same figures. Pair figures come from
-the pair's recording run 2 on the tree of commit 25cf0eb, and from the
-pair flow and flat timing of `runs/pair_first.rst`.
+Rows marked "rebuild" below come from that scratch run; the others still
+give the first pass: the block's whole sign-off runs 3 and 4 of the routed
+block of commit 294439b (`runs/signoff_first.rst`, `runs/signoff.csv`) and
+the pair's run 2 on the tree of commit 25cf0eb (`runs/pair_first.rst`).
+The locked limits set the IR split to 1.25% in the block and 0.75% in the
+pair and fix the outline at 143.586 x 215.46 um. The RTL is frozen (see RTL
+freeze below).
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
 | bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | sign-off bench and gatesim, runs 3 and 4 | met |
 | sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | runs 3 and 4, `bench_candidate_cycles`, `bench_lanes` | met |
 | feeder crossing at most 2 cycles | 2 | runs 3 and 4, `bench_feeder_cycles` | met |
-| about 50,000 cells, lanes 2 to 4 by trial synthesis | 99,470 synthesized cells at LANES = 2 (limit file 100,000) | runs 3 and 4, `synth_cells`; `runs/lanes.rst` | met |
-| 1.0 GHz at SS, func | setup WNS -12.6 ps, TNS -45.6 ps (9 endpoints) | runs 3 and 4, slack | open |
-| hold at every corner | func FF -15.2 ps (84 endpoints); shift removal -71.2 ps at the reset synchronizers | runs 3 and 4, slack | open |
+| about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000 | rebuild, `synth_cells`; `runs/lanes.rst` | measured at LANES = 2 |
+| 1.0 GHz at SS, func | setup WNS -11.1 ps, TNS -29.1 ps (6 endpoints) before the ECO (first pass -12.6 ps) | rebuild, slack | open (ECO not through) |
+| hold at every corner | func and shift FF -0.8 ps (2 endpoints) before the ECO; removal holds (first pass -15.2 ps and removal -71.2 ps); the ECO's shift session reads +5.0 ps at the flow's extraction | rebuild, slack; `runs/rebuild.rst` | open (ECO not through) |
 | scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist | `make scan_shift` on the final netlist; `make scan_shift_bad` fails as it must | met; shift hold open (above) |
 | insertion at most 350 ps, skew at most 80 ps, both clocks | SS 289.0 to 339.5 ps, skew 50.5 ps; FF 192.1 to 251.6 ps, skew 59.5 ps (func and shift alike) | `make clock_check` on the final database and SPEF | met |
-| slew limits (Liberty 320 ps) | 100 pins over at SS, worst 1.371 ns; the rest scan enable pins at up to 350 ps | runs 3 and 4, electrical | open |
-| routing on M1 to M7, clean | one M4 spacing marker beside `u_src1.u_macro`; DRC deck clean on its windows | runs 3 and 4, routing and drc; `runs/route.rst` | open |
+| slew limits (Liberty 320 ps) | 44 scan enable pins over at SS, worst 368 ps, before the ECO (first pass: 100 pins, worst 1.371 ns on the single tie net); clock pins at TT: 6 at 134.5 ps against sign-off's 60 ps | rebuild, electrical and clocks | open |
+| routing on M1 to M7, clean | 0 router violations after 9 iterations, sign-off routing and lvs pass; DRC deck: one M7-M8 grid via with its cuts outside the metal (V7.AUX.1) | rebuild, routing, lvs and drc; `runs/rebuild.rst` | routing met before the ECO; drc open |
 | SLVT at most 28% of cells | 7.1% of 106,710 logic cells (7,629 SLVT) | `make check_vt_final` on the final database | met |
-| static IR drop 1.25% in the block | 3.82% on VDD, 2.37% on VSS (first pass); the rebuild's grid estimates 1.07% and 0.98% at placement | runs 3 and 4, ir; `make ir_estimate`, `runs/grid.rst` | open |
+| static IR drop 1.25% in the block | 0.338% on VDD, 0.889% on VSS at 101.1 mW (first pass 3.82% and 2.37%) | rebuild, ir and power; `runs/grid.rst` | met before the ECO; recorded run not yet done |
 | block Liberty within 10 ps of the routed block | every port arc within 7.4 ps at SS, 5.1 ps at TT and 4.1 ps at FF, in both modes | `make compare_views` on scratch views of the final database, `runs/views.rst` | met |
 | pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks 63.7 ps on both at SS (clk) and 62.8 and 59.3 ps (aclk) | pair flow (`make pair_gds`), `runs/pair_first.rst` | met |
 | pair: flat timing at SS and FF in both modes | func SS setup -12.6 ps (the block's own paths, twice); func FF hold -15.2 ps; shift hold -48.1 ps (reset removal); feeder link +372.5 ps setup, +76.9 ps hold | `make pair_flat_timing` | open |
