@@ -469,7 +469,10 @@ What it settles and what it leaves:
   one more of the same kind at x 11.672 um. The grid stage itself is not
   changed, since that reruns every stage after it.
 - clocks: six clock pins under ``u_fdst.u_core`` at 134 ps of slew at TT
-  against 60 ps. Their cause has not been read yet.
+  against 60 ps (sign-off judges clock slew at TT). Their clock net
+  ``net17262`` is driven by the balancing delay buffer
+  ``clkdly_19217275`` (BUFx12f) and reaches 20 flops. Why that net is so slow (wire length,
+  where the buffer stands) has not been read yet.
 
 ECO, shift session
 ------------------
