@@ -466,8 +466,13 @@ What it settles and what it leaves:
   crosses, and the grid generator still put a via on that sliver. The final
   stage now removes grid vias on M6 to M8 whose cuts stand out of their
   straps (``flow/pg_vias.tcl``); on this database it removed that via and
-  one more of the same kind at x 11.672 um. The grid stage itself is not
-  changed, since that reruns every stage after it.
+  one more of the same kind at x 11.672 um, and sign-off's drc check alone
+  (``--only drc``) on the GDS that the final stage then wrote passed::
+
+      PASS  drc          3 of 3 items passed, 381 s
+
+  The grid stage itself is not changed, since that reruns every stage
+  after it.
 - clocks: six clock pins under ``u_fdst.u_core`` at 134 ps of slew at TT
   against 60 ps (sign-off judges clock slew at TT). Their clock net
   ``net17262`` is driven by the balancing delay buffer

@@ -34,7 +34,8 @@ at 134 ps of slew at TT) fail. The ECO stage, which repairs slack and slew
 on extracted values, has run its shift session; its routing, its
 functional session, the final database after it and the block's recorded
 sign-off run are not yet done, nor is the pair on the rebuilt block. The
-final stage now removes the grid via that drc found (`flow/pg_vias.tcl`).
+final stage now removes the grid via that drc found (`flow/pg_vias.tcl`),
+after which sign-off's drc check passes on the same routed database.
 
 Rows marked "rebuild" below come from that scratch run; the others still
 give the first pass: the block's whole sign-off runs 3 and 4 of the routed
@@ -55,7 +56,7 @@ freeze below).
 | scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist | `make scan_shift` on the final netlist; `make scan_shift_bad` fails as it must | met; shift hold open (above) |
 | insertion at most 350 ps, skew at most 80 ps, both clocks | SS 289.0 to 339.5 ps, skew 50.5 ps; FF 192.1 to 251.6 ps, skew 59.5 ps (func and shift alike) | `make clock_check` on the final database and SPEF | met |
 | slew limits (Liberty 320 ps) | 44 scan enable pins over at SS, worst 368 ps, before the ECO (first pass: 100 pins, worst 1.371 ns on the single tie net); clock pins at TT: 6 at 134.5 ps against sign-off's 60 ps | rebuild, electrical and clocks | open |
-| routing on M1 to M7, clean | 0 router violations after 9 iterations, sign-off routing and lvs pass; DRC deck: one M7-M8 grid via with its cuts outside the metal (V7.AUX.1) | rebuild, routing, lvs and drc; `runs/rebuild.rst` | routing met before the ECO; drc open |
+| routing on M1 to M7, clean | 0 router violations after 9 iterations, sign-off routing and lvs pass; DRC deck: one M7-M8 grid via with its cuts outside the metal (V7.AUX.1), and drc passes once the final stage removes it (`--only drc`) | rebuild, routing, lvs and drc; `runs/rebuild.rst` | routing met before the ECO; drc open |
 | SLVT at most 28% of cells | 7.1% of 106,710 logic cells (7,629 SLVT) | `make check_vt_final` on the final database | met |
 | static IR drop 1.25% in the block | 0.338% on VDD, 0.889% on VSS at 101.1 mW (first pass 3.82% and 2.37%) | rebuild, ir and power; `runs/grid.rst` | met before the ECO; recorded run not yet done |
 | block Liberty within 10 ps of the routed block | every port arc within 7.4 ps at SS, 5.1 ps at TT and 4.1 ps at FF, in both modes | `make compare_views` on scratch views of the final database, `runs/views.rst` | met |
