@@ -479,6 +479,9 @@ What it settles and what it leaves:
   ``clkdly_19217275`` (BUFx12f) and reaches 20 flops. Why that net is so slow (wire length,
   where the buffer stands) has not been read yet.
 
+The layout picture ``runs/ispr_rebuild_routed.png`` is drawn from the
+scratch final database with the via removal (``scripts/layout_picture.py``).
+
 ECO, shift session
 ------------------
 

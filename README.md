@@ -9,13 +9,15 @@ inverse DST-VII and reconstruction. The block is hardened in ASAP7 for
 1.0 GHz at SS with seven SRAM macros, and the chip places four copies in a
 row, chained by a 96-bit feeder bus that crosses each instance in two cycles.
 
-<img src="runs/ispr_final.png" width="200" alt="routed ispr block: source and delay SRAMs on the west edge, reference SRAMs on the east edge, routing on M2 to M4 shown">
+<img src="runs/ispr_rebuild_routed.png" width="200" alt="routed rebuild of the ispr block before its ECO: source and delay SRAMs on the west edge, reference SRAMs on the east edge, routing on M2 to M4 shown">
 <img src="runs/ispr_pair_final.png" width="420" alt="ispr_pair: outlines of the two blocks abutted west to east, the M9 straps of both rails, the bumps, and the port buffers in the margin">
 
-Left, the routed block (final database, fill included), 143.6 x 215.5 um;
+Left, the rebuilt block, routed and filled before its ECO, 143.6 x 215.5 um;
 right, the pair, two blocks abutted with no channel in a 304.5 x 232.7 um
-die, whose margin holds the port buffers. Both pictures come from the runs
-named in the table below (`scripts/layout_picture.py`).
+die, whose margin holds the port buffers. The block's picture comes from the
+scratch final database of the rebuild before its ECO (`runs/rebuild.rst`),
+the pair's from the first pass (tree of commit 25cf0eb), drawn by
+`scripts/layout_picture.py`.
 
 ## State
 
