@@ -499,6 +499,19 @@ run went through::
     [INFO FLW-0100] after hold repair, shift mode: setup 554.6 ps, hold 5.0 ps, 0 slew or load violations
     [INFO FLW-0108] 58 cells new, moved or resized; 102 nets to route again (0 named by the router's violations)
 
+ECO routing, shift session
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco_route.tcl`` on ``eco_shift_placed.odb`` handed the router only the
+changed nets' guides, as intended (3,993 guides, against 1,017,442 in the
+ECO attempt of ``runs/eco.rst``; 1,141 vertical and 1,342 horizontal track
+wires), yet its first iteration counted 1,241,444 violations at 40% and at
+50% of the die (19 min, 40.7 GB). It was stopped there as not converging.
+Setting the guides aside was therefore not the whole cause of the first
+ECO's violations; where this run's markers lie and what they join has not
+been read. The next try starts from
+the marker file of a small window of this run, not from the whole block.
+
 Not yet run
 -----------
 

@@ -184,7 +184,7 @@ placement, global-route or extracted parasitics as the stage has them.
      - detailed route, 0 violations after iteration 8 (3 h 19 min, 43.4 GB); sign-off FAIL before the ECO (drc, slack, clocks, electrical; 24 passed)
      - -11.1 / -29.1 (sign-off, extracted)
      - +554.6 (flow's extraction)
-     - -0.8 / -0.8 (sign-off); +5.0 shift after the ECO's shift session, not yet routed
+     - -0.8 / -0.8 (sign-off); +5.0 shift after the ECO's shift session, whose routing met 1,241,444 violations in its first iteration and was stopped
      - none
      - 0 (router and sign-off routing); drc deck: 1 grid via (V7.AUX.1)
      - 15,617 um2 of cells; IR 0.338% VDD, 0.889% VSS; 101.1 mW

@@ -33,9 +33,11 @@ that routed database before its ECO (a scratch run on the tree of commit
 ir, routing and lvs pass, and drc (one grid via), slack (-11.1 ps setup,
 -0.8 ps hold), electrical (44 scan enable pins) and clocks (six clock pins
 at 134 ps of slew at TT) fail. The ECO stage, which repairs slack and slew
-on extracted values, has run its shift session; its routing, its
-functional session, the final database after it and the block's recorded
-sign-off run are not yet done, nor is the pair on the rebuilt block. The
+on extracted values, has run its shift session (hold +5.0 ps, no slew
+violation at the flow's extraction), but its routing met 1.24 million
+violations in its first iteration and was stopped, cause not yet read.
+Its functional session, the final database after it and the block's
+recorded sign-off run are not done, nor is the pair on the rebuilt block. The
 final stage now removes the grid via that drc found (`flow/pg_vias.tcl`),
 after which sign-off's drc check passes on the same routed database.
 
