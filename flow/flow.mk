@@ -60,7 +60,8 @@ INPUTS_cts_shift := flow/cts_shift.tcl flow/repair.tcl flow/timing.tcl $(FLOW_CO
 INPUTS_grt := flow/grt.tcl flow/repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_route := flow/route.tcl $(FLOW_COMMON)
 INPUTS_eco := flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-INPUTS_eco_route := flow/eco_route.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_clock := flow/eco_clock.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_route := flow/eco_route.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_final := flow/final.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE
@@ -112,7 +113,13 @@ $(FLOW_STAGES)/routed.odb: $(FLOW_STAGES)/grt.odb $(FLOW_STAMPS)/route.sha
 # be repaired only where it switches. Each mode is repaired in one session
 # and routed and timed again in the next (runs/eco.rst). The first repair
 # also reroutes the nets that the route stage left in violation.
-$(FLOW_STAGES)/eco_shift_placed.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/eco.sha
+$(FLOW_STAGES)/eco_clock_placed.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/eco_clock.sha
+	ECO_IN=$< ECO_OUT=$@ $(call FLOW_OPENROAD,eco_clock)
+
+$(FLOW_STAGES)/eco_clock.odb: $(FLOW_STAGES)/eco_clock_placed.odb $(FLOW_STAMPS)/eco_route.sha
+	ECO_MODE=clock ECO_IN=$< ECO_OUT=$@ $(call FLOW_OPENROAD,eco_route,_clock)
+
+$(FLOW_STAGES)/eco_shift_placed.odb: $(FLOW_STAGES)/eco_clock.odb $(FLOW_STAMPS)/eco.sha
 	ECO_MODE=shift ECO_IN=$< ECO_OUT=$@ ECO_DRC=$(FLOW_STAGES)/reports/route_drc.rpt $(call FLOW_OPENROAD,eco,_shift)
 
 $(FLOW_STAGES)/eco_shift.odb: $(FLOW_STAGES)/eco_shift_placed.odb $(FLOW_STAMPS)/eco_route.sha

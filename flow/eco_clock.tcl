@@ -1,0 +1,130 @@
+# Clock ECO of the routed ispr block: register clock pins over the typical
+# slew target get a clock buffer of their own
+#
+# The tree builder's leaf clusters of a few gated clocks reach up to 140 um
+# (net17262: 20 sinks from y = 83 to 150 um on one buffer), and the far pins
+# of such a net see up to 134 ps at the typical corner, against 60 ps
+# (runs/eco.rst). The pins over the target are grouped by distance, and each
+# group gets a buffer at its centre on the same net; the nets that change
+# lose their wires and get guides, and eco_route.tcl routes them.
+
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/clock_slew.tcl
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+read_typical_timing $stage_dir/eco_clock.spef
+
+# pins within 20 um of each other share a buffer
+set group_distance 20.0
+
+set over [clock_pin_slews $clock_slew_target]
+utl::info FLW 134 [format "%d register clock pins over %.0f ps at the typical corner, worst %s" \
+  [llength $over] $clock_slew_target [expr {[llength $over] ? [lindex $over 0] : "none"}]]
+set by_net [dict create]
+foreach entry $over {
+  lassign $entry slew pin net
+  dict lappend by_net $net $pin
+}
+
+# centre of a pin, in um
+proc pin_centre {name} {
+  set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# single-linkage groups of pins within distance (Manhattan, um)
+proc pin_groups {pins distance} {
+  set groups {}
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign $member - mx my
+        if {abs($mx - $x) + abs($my - $y) <= $distance} { set near 1; break }
+      }
+      if {$near} { lappend joined {*}$group } else { lappend rest $group }
+    }
+    lappend joined [list $pin $x $y]
+    set groups [concat $rest [list $joined]]
+  }
+  return $groups
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] 1
+}
+global_route -start_incremental
+# sets up the placer's grid before any cell is added (runs/rebuild.rst)
+check_placement
+
+set added 0
+set touched [dict create]
+dict for {net pins} $by_net {
+  dict set touched $net 1
+  foreach group [pin_groups $pins $group_distance] {
+    set loads {}
+    set sx 0.0
+    set sy 0.0
+    foreach member $group {
+      lassign $member pin x y
+      lappend loads [get_pins $pin]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $group]
+    set name eco_clkslew_$added
+    set inserted [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+      -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name $name]
+    # insert_buffer appends a number to both names
+    set buffer [sta::sta_to_db_inst $inserted]
+    if {$buffer eq "NULL"} { utl::error FLW 136 "buffer $name not found after insert_buffer" }
+    foreach iterm [$buffer getITerms] {
+      set bnet [$iterm getNet]
+      if {$bnet ne "NULL" && ![$bnet isSpecial]} { dict set touched [$bnet getName] 1 }
+    }
+    utl::info FLW 135 [format "%s: %d clock pins of %s, at (%.1f, %.1f) um" [$buffer getName] $n $net [expr {$sx / $n}] [expr {$sy / $n}]]
+    incr added
+  }
+}
+
+# legalization of the new buffers alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$added} {
+  detailed_placement
+}
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the changed nets lose their wires and get guides
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 139 "net $name not found" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_clock.rpt
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {![llength [$net getGuides]]} {
+    utl::error FLW 137 "net $name has neither wires nor guides after the global routing"
+  }
+}
+utl::info FLW 138 "$added clock buffers added; [dict size $touched] nets to route again"
+write_db $::env(ECO_OUT)
