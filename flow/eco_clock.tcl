@@ -4,9 +4,8 @@
 # The tree builder's leaf clusters of a few gated clocks reach up to 140 um
 # (net17262: 20 sinks from y = 83 to 150 um on one buffer), and the far pins
 # of such a net see up to 134 ps at the typical corner, against 60 ps
-# (runs/eco.rst). The pins over the target are grouped by distance, and each
-# group gets a buffer at its centre on the same net; the nets that change
-# lose their wires and get guides, and eco_route.tcl routes them.
+# (runs/eco.rst). The nets that change lose their wires and get guides, and
+# eco_route.tcl routes them.
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -65,11 +64,64 @@ global_route -start_incremental
 # sets up the placer's grid before any cell is added (runs/rebuild.rst)
 check_placement
 
+# The register clock pins of each such net are grouped, and every group but
+# the one nearest the net's driver, if that lies within the grouping
+# distance of it, gets a buffer at its centre; a net whose
+# pins form one group gives its pins over the target a buffer. Splitting
+# off the pins over the target alone was not enough: rerouted, the rest of
+# a 100 um leaf (clknet_leaf_7_u_fdst.u_core.gated_clk) rose to 118 ps,
+# and the pins left on a driver 30 um away to 63 ps, since the router put
+# the rerouted leaves on M3 more than the route stage had.
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+proc driver_centre {net} {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == output"] {
+    return [pin_centre [get_full_name $pin]]
+  }
+  utl::error FLW 142 "clock net $net has no driver"
+}
+
 set added 0
 set touched [dict create]
-dict for {net pins} $by_net {
+dict for {net over_pins} $by_net {
   dict set touched $net 1
-  foreach group [pin_groups $pins $group_distance] {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[dict exists $register_clock_pins $name]} { lappend sinks $name }
+  }
+  set groups [pin_groups $sinks $group_distance]
+  lassign [driver_centre $net] dx dy
+  set single_near 0
+  if {[llength $groups] == 1} {
+    foreach member [lindex $groups 0] {
+      lassign $member - x y
+      if {abs($x - $dx) + abs($y - $dy) <= $group_distance} { set single_near 1 }
+    }
+  }
+  if {!$single_near} {
+    set nearest -1
+    set best 1e9
+    set index 0
+    foreach group $groups {
+      foreach member $group {
+        lassign $member - x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance < $best} { set best $distance; set nearest $index }
+      }
+      incr index
+    }
+    # a driver far from every group (clknet_2_1_0__086596_: 30 um and more)
+    # drives buffers only
+    if {$best <= $group_distance} {
+      set groups [lreplace $groups $nearest $nearest]
+    }
+  } else {
+    set groups [pin_groups $over_pins $group_distance]
+  }
+  foreach group $groups {
     set loads {}
     set sx 0.0
     set sy 0.0

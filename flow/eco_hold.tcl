@@ -105,6 +105,8 @@ proc eco_cells {block} {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
+      # a dangling pin (225 unused tie cells) has no wire to lose
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
       incr pins
       if {[$net getWire] eq "NULL"} { incr open }
     }
@@ -175,7 +177,8 @@ set via_boxes [dict create]
 # and take its instance pins off it, so that the router sees the pins as
 # obstacles only (with the pins on, it stopped at the end with DRT-0300,
 # since it writes access points for every pin that has a net). A net whose
-# wire crosses a keep-out box is not held. Returns {held released}: held is
+# wire crosses a keep-out box is not held, unless it is a clock net: routed
+# again, the clock nets' long leaves came out slower at their far pins. Returns {held released}: held is
 # the list of {net wire iterms} to give back to release_wires.
 proc hold_wires {nets bins} {
   set held {}
@@ -183,7 +186,7 @@ proc hold_wires {nets bins} {
   foreach net $nets {
     set wire [$net getWire]
     set shapes [wire_shapes $wire]
-    if {[dict size $bins] && [shapes_hit $shapes $bins]} {
+    if {[$net getSigType] ne "CLOCK" && [dict size $bins] && [shapes_hit $shapes $bins]} {
       lappend released $net
       continue
     }

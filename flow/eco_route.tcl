@@ -124,7 +124,12 @@ check_placement -verbose
 if {$mode eq "clock"} {
   read_typical_timing $stage_dir/eco_clock_routed.spef
   set over [clock_pin_slews $clock_slew_limit]
+  set channel [open $report_dir/eco_clock_slews.txt w]
+  foreach entry [clock_pin_slews $clock_slew_target] { puts $channel $entry }
+  close $channel
   if {[llength $over]} {
+    # kept for the diagnosis, under a name that no later stage reads
+    write_db $stage_dir/eco_clock_failed.odb
     utl::error FLW 140 [format "%d register clock pins over %.0f ps at the typical corner after the clock ECO, worst %s" \
       [llength $over] $clock_slew_limit [lindex $over 0]]
   }
@@ -132,19 +137,18 @@ if {$mode eq "clock"} {
   utl::info FLW 141 [format "worst register clock pin slew at the typical corner after the clock ECO: %.1f ps at %s" \
     [lindex $worst 0] [lindex $worst 1]]
   write_db $::env(ECO_OUT)
-  return
-}
+} else {
+  # timing of the routed result
+  read_timing_corners $mode extracted
+  write_spef $stage_dir/eco_${mode}_routed.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/eco_${mode}_routed.spef
+  }
+  lassign [report_corners $mode eco_${mode}_routed] wns tns hold
+  set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$wns < 0 || $hold < 0 || $drv} {
+    utl::error FLW 115 [format "%s mode after the ECO: setup %.1f ps, hold %.1f ps, %d slew or load violations" $mode $wns $hold $drv]
+  }
 
-# timing of the routed result
-read_timing_corners $mode extracted
-write_spef $stage_dir/eco_${mode}_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/eco_${mode}_routed.spef
+  write_db $::env(ECO_OUT)
 }
-lassign [report_corners $mode eco_${mode}_routed] wns tns hold
-set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$wns < 0 || $hold < 0 || $drv} {
-  utl::error FLW 115 [format "%s mode after the ECO: setup %.1f ps, hold %.1f ps, %d slew or load violations" $mode $wns $hold $drv]
-}
-
-write_db $::env(ECO_OUT)

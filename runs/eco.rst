@@ -285,3 +285,118 @@ Not checked
   changes nothing was followed only through the routing session (FLW-113
   on ``routed.odb``, which then stopped on FLW-115 for the misses it holds).
 - The ``make`` targets of the stage were not run.
+
+ECO routing on the rebuild: kept wires held as special wiring
+-------------------------------------------------------------
+
+With only the changed nets' guides in (previous section), the routing of
+the rebuild's shift session still counted 1,241,444 violations at half of
+its first iteration (19 min, 40.7 GB) and was stopped
+(``runs/rebuild.rst``). The guides were therefore not the whole cause. The
+router also reads the wires of every signal net from the database and
+takes those nets into its first iterations (its incremental mode), which on
+this block's full standard-cell area gave violations in every window.
+
+Fix
+~~~
+
+``flow/eco_hold.tcl``, used by ``eco_route.tcl``: before the router runs,
+each net that keeps its wire has that wire detached from the net (the
+``dbWire`` stays in the block untouched), its shapes copied onto the net as
+special wiring, its instance pins taken off it, and the net marked special.
+The router then sees those shapes and pins as obstacles only. After the
+routing the copies are destroyed and the wire and the pins are given back.
+The shapes are drawn from the wire's own entries as the database's shape
+iterator draws them; on ``routed.odb`` the 24,651 segments of the first
+3,000 nets matched the iterator's boxes one for one, and the 2,087,968
+shapes of all 103,908 nets took 52 s.
+
+Two faults showed on the way:
+
+- With the instance pins left on the held nets, the router routed the 102
+  open nets (609, 76, 35, 10, 10 and then 3 violations in four iterations:
+  three M2 shorts between a held wire and a new net at a new cell's pin) and
+  then stopped while writing its access points, on
+  ``[ERROR DRT-0300] Preferred access point is not found``, before it had
+  written any wire. It writes access points for every instance pin that has
+  a net, and the pins of the held nets had none. Taking the pins off the
+  held nets avoids it.
+- A held wire on M1 or M2 over a cell that the ECO added, moved or resized
+  can stand where that cell's pins need their access (the three shorts
+  above). Such wires are now routed again with the open nets, except on
+  clock nets (below). Markers left after the routing name their nets, which
+  are routed again in a second and a third pass.
+
+On ``eco_shift_placed.odb`` (shift session of the rebuild):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass 1
+     - figure
+   * - nets held / routed
+     - 103,543 / 423 (102 open, 321 crossing the 283 cells taken as
+       changed; 225 of those were unused tie cells, which no longer count)
+   * - violations by iteration
+     - 2,144, 140, 4, 0
+   * - time, memory
+     - 16 min 22 s, 25.6 GB (12 routing threads)
+   * - shift mode after routing, flow's extraction
+     - setup +555.0 ps, hold +2.1 ps, no slew or load violation
+
+Clock ECO stage
+---------------
+
+The scratch sign-off run before the ECO failed the clocks check: six
+register clock pins at up to 134.5 ps of slew at TT against sign-off's
+60 ps for ASAP7. The tree builder's leaf clusters of a few gated clocks
+span up to 140 um: ``net17262`` drives 20 flops from y = 83 to 150 um
+(195 um of wire, 68 um of it on M3), ``net18205`` 20 flops from y = 46 to
+187 um. ``flow/eco_clock.tcl``, the first ECO stage, reads the typical
+libraries and the extracted values (as sign-off does, through a SPEF),
+finds the register clock pins over 50 ps, groups the clock pins of each of
+their nets by distance (20 um, single linkage) and puts a clock buffer
+(BUFx12f) at the centre of each group; the group nearest the driver stays
+on it if it lies within 20 um. ``eco_route.tcl`` routes the changed nets
+and then holds every register clock pin to 60 ps at the typical corner
+(FLW-140).
+
+On ``routed.odb`` the stage found 28 pins over 50 ps. Two earlier rules
+failed the check after routing, and were each changed at their cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - buffers
+     - after routing
+     - cause
+   * - buffer the pins over 50 ps alone
+     - 11
+     - 9 pins over 60 ps, worst 117.9 ps
+       (``clknet_leaf_7_u_fdst.u_core.gated_clk``, 100 um from its
+       driver, routed again)
+     - the rest of a long leaf stays long, and its new route is slower
+   * - every group but the one nearest the driver
+     - 14
+     - 8 pins over 60 ps, worst 63.3 ps (``clknet_2_1_0__086596_`` and
+       ``clknet_2_2_0__086596_``)
+     - their drivers stand 25 to 30 um from every pin; routed again, the
+       two nets carry 49 and 36 um on M3 where the route stage had 14 and
+       21 um, and lost most of their M5
+   * - as above, and a driver that is not within 20 um of a group drives
+       buffers only
+     - 16
+     - no pin over 60 ps; worst 56.1 ps
+       (``u_fdst.u_core.u_transpose.write_bank[564]``, a net the stage
+       did not touch), one more pin over 50 ps
+     -
+
+The routing of that stage held 103,818 nets and routed 106 (25 changed, 81
+crossing the 16 new buffers): 694, 110, 44, 5, 5 and 0 violations in six
+iterations. The two earlier rules' runs are not kept: a failing run of the
+stage writes its database as ``eco_clock_failed.odb``, which no later
+stage reads, and its pins over 50 ps to ``reports/eco_clock_slews.txt``.
+
+Clock nets are no longer routed again for crossing a changed cell, since
+the router put the rerouted leaves on M3 more than the route stage had.
