@@ -9,8 +9,10 @@ set clock_slew_limit 60.0
 set clock_slew_target 50.0
 
 # The typical libraries, the functional SDC with the tree taken as built,
-# and the extracted values through a SPEF, as sign-off reads them
-proc read_typical_timing {spef} {
+# and the extracted values of the database file through a SPEF, as
+# sign-off reads them; the extraction runs apart (extract_apart in
+# flow/eco_hold.tcl), so that this session's wires stay as routed.
+proc read_typical_timing {database spef} {
   global slow_libs platform_dir
   source $platform_dir/liberty_suppressions.tcl
   foreach lib [string map {_SS_ _TT_} $slow_libs] {
@@ -26,8 +28,7 @@ proc read_typical_timing {spef} {
   }
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  extract_apart $database $spef
   read_spef $spef
 }
 

@@ -4,12 +4,17 @@ source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 set mode $::env(ECO_MODE)
+source flow/eco_hold.tcl
 read_db $::env(ECO_IN)
-read_timing_corners $mode extracted
+# The tree is taken as built; placement estimates stand in only until the
+# SPEF is read.
+read_timing_corners $mode placement
 
 # Each corner's timer gets the extracted values only through a SPEF, as in
-# the final stage, whose figures then equal sign-off's.
-write_spef $stage_dir/eco_$mode.spef
+# the final stage, whose figures then equal sign-off's. The extraction runs
+# apart, so that the wires written at the end are the router's
+# (extract_apart in flow/eco_hold.tcl).
+extract_apart $::env(ECO_IN) $stage_dir/eco_$mode.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/eco_$mode.spef
 }

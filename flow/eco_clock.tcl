@@ -10,9 +10,10 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/clock_slew.tcl
+source flow/eco_hold.tcl
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-read_typical_timing $stage_dir/eco_clock.spef
+read_typical_timing $::env(ECO_IN) $stage_dir/eco_clock.spef
 
 # pins within 20 um of each other share a buffer
 set group_distance 20.0

@@ -227,3 +227,27 @@ proc release_wires {held} {
     }
   }
 }
+
+# Extracted values of a database file, written by a session of its own
+# (flow/spef_corner.tcl). extract_parasitics orders the wires of the
+# session's database in place, and the ordered wires lose the router's
+# patches (173,904 on routed.odb, none after the first ECO session) and most
+# of its width rules; written back, the final GDS then broke V1.M2.EN.2 and
+# M2/M3 corner spacing about 21,000 times (runs/eco.rst). The ECO sessions
+# therefore never extract in their own database.
+proc extract_apart {database spef} {
+  global stage_dir
+  set log $stage_dir/[file rootname [file tail $spef]]_extract.log
+  set saved [array get ::env]
+  set ::env(SPEF_CORNER) ss
+  set ::env(SPEF_DB) $database
+  set ::env(SPEF_OUT) $spef
+  set status [catch {exec openroad -exit -no_init -threads 4 -log $log flow/spef_corner.tcl >@ stdout 2>@ stderr} message]
+  array unset ::env SPEF_*
+  if {$status} {
+    utl::error FLW 124 "extraction of $database failed ($message), see $log"
+  }
+  if {![file exists $spef]} {
+    utl::error FLW 125 "extraction of $database wrote no $spef"
+  }
+}

@@ -121,26 +121,31 @@ check_placement -verbose
 
 # The clock ECO is judged at the typical corner by the clock pin slew
 # alone; the shift and functional sessions after it repair setup and hold.
+# The routed database is written first and extracted apart, so that the
+# wires written stay as routed (extract_apart in flow/eco_hold.tcl); it
+# becomes the stage's output only once its goals are met.
+set routed_db $stage_dir/eco_${mode}_unchecked.odb
+write_db $routed_db
 if {$mode eq "clock"} {
-  read_typical_timing $stage_dir/eco_clock_routed.spef
+  read_typical_timing $routed_db $stage_dir/eco_clock_routed.spef
   set over [clock_pin_slews $clock_slew_limit]
   set channel [open $report_dir/eco_clock_slews.txt w]
   foreach entry [clock_pin_slews $clock_slew_target] { puts $channel $entry }
   close $channel
   if {[llength $over]} {
     # kept for the diagnosis, under a name that no later stage reads
-    write_db $stage_dir/eco_clock_failed.odb
+    file rename -force $routed_db $stage_dir/eco_clock_failed.odb
     utl::error FLW 140 [format "%d register clock pins over %.0f ps at the typical corner after the clock ECO, worst %s" \
       [llength $over] $clock_slew_limit [lindex $over 0]]
   }
   set worst [lindex [clock_pin_slews 0.0] 0]
   utl::info FLW 141 [format "worst register clock pin slew at the typical corner after the clock ECO: %.1f ps at %s" \
     [lindex $worst 0] [lindex $worst 1]]
-  write_db $::env(ECO_OUT)
+  file rename -force $routed_db $::env(ECO_OUT)
 } else {
   # timing of the routed result
-  read_timing_corners $mode extracted
-  write_spef $stage_dir/eco_${mode}_routed.spef
+  read_timing_corners $mode placement
+  extract_apart $routed_db $stage_dir/eco_${mode}_routed.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/eco_${mode}_routed.spef
   }
@@ -149,6 +154,5 @@ if {$mode eq "clock"} {
   if {$wns < 0 || $hold < 0 || $drv} {
     utl::error FLW 115 [format "%s mode after the ECO: setup %.1f ps, hold %.1f ps, %d slew or load violations" $mode $wns $hold $drv]
   }
-
-  write_db $::env(ECO_OUT)
+  file rename -force $routed_db $::env(ECO_OUT)
 }

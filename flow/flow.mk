@@ -59,9 +59,9 @@ INPUTS_cts := flow/cts.tcl flow/repair.tcl flow/clock_tree.tcl flow/scan_stitch.
 INPUTS_cts_shift := flow/cts_shift.tcl flow/repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_grt := flow/grt.tcl flow/repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_route := flow/route.tcl $(FLOW_COMMON)
-INPUTS_eco := flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-INPUTS_eco_clock := flow/eco_clock.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_SDC)
-INPUTS_eco_route := flow/eco_route.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco := flow/eco.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_clock := flow/eco_clock.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_route := flow/eco_route.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_final := flow/final.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE

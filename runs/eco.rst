@@ -400,3 +400,67 @@ stage reads, and its pins over 50 ps to ``reports/eco_clock_slews.txt``.
 
 Clock nets are no longer routed again for crossing a changed cell, since
 the router put the rerouted leaves on M3 more than the route stage had.
+
+The whole ECO chain on the rebuild
+----------------------------------
+
+``make eco`` from ``routed.odb`` of the rebuild, with the scripts of commit
+0568922 (the clock stage's routing ran under the script of the commit
+before, which differed only in ending on ``return``; its database was kept).
+Figures in ps, worst over SS and FF at the flow's extraction; each mode's
+figures are its own session's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - changes
+     - routing (pass 1)
+     - after routing
+   * - clock
+     - 16 clock buffers on 9 nets
+     - 25 + 81 nets; 694, 110, 44, 5, 5, 0
+     - worst register clock pin 56.1 ps at TT
+   * - shift
+     - 29 buffers for the 44 scan enable slews, 1 removal delay cell
+       (``net21575``, +37.8 ps), hold buffers: hold -13.9 -> +5.1;
+       67 cells new, moved or resized, 120 nets
+     - 120 + 263 nets; 1,909, 320, 131, 9, 4, 4, 0
+     - setup +555.0, hold +4.0, no slew or load violation
+   * - func
+     - 35 cells swapped to SLVT (setup -10.6 -> +3.7), hold buffers
+       (+4.0 -> +5.0); 5 cells new, moved or resized
+     - 101 + 75 nets; 531, 132, 46, 14, 11, 11, 0
+     - setup +8.5, hold +5.0, no slew or load violation
+
+Each routing session took about 16 minutes and 26 GB on 12 threads. The
+shift mode was not timed again after the functional session; sign-off
+times both.
+
+Patches lost to the ECO sessions' own extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off run of the final database of that chain (commit 0568922,
+``--record``, not kept as the block's record) passed slack (setup +8.5 ps,
+hold +5.0 ps), electrical, clocks and ir, but failed lvs on gds/wires (17
+wire ends on M2 of the database missing from the GDS), and routing and drc
+on M2 to M5 corner spacing (817 on M2, 5,164 on M3, 1,115 on M4, 51 on M5
+in the routing check) and 20,324 V1.M2.EN.2 markers in the deck's 66
+windows. The run itself noted: "no wire has a patch: extract_parasitics
+drops them, so write the database and the DEF before it".
+
+Every ECO session extracted in its own database and wrote that database
+at its end. ``extract_parasitics`` orders the wires in place, and the
+ordered wires keep neither the router's patches nor most of its rule
+entries: counted by the wire decoder, ``routed.odb`` holds 173,904 patches
+and 15,424 rule entries, ``eco_clock_placed.odb`` none and 1,251. The
+ordering also joins collinear pieces into one path, so that a piece's
+extension can fall off in the DEF (the 17 wire ends of lvs).
+
+Fix: the ECO sessions never extract in their own database. Each writes or
+takes a database file, and ``extract_apart`` (``flow/eco_hold.tcl``) runs
+``flow/spef_corner.tcl`` on that file in a session of its own (37 s); the
+session reads the SPEF. ``eco_route.tcl`` writes the routed database before
+it is timed and renames it to the stage's output once the goals are met.
+The SPEF of ``routed.odb`` written this way has the same size, to the byte,
+as the one the old shift session wrote by extracting in place.
