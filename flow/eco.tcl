@@ -6,9 +6,7 @@ source flow/checks.tcl
 set mode $::env(ECO_MODE)
 source flow/eco_hold.tcl
 read_db $::env(ECO_IN)
-# The tree is taken as built; placement estimates stand in only until the
-# SPEF is read.
-read_timing_corners $mode placement
+read_timing_corners $mode
 
 # Each corner's timer gets the extracted values only through a SPEF, as in
 # the final stage, whose figures then equal sign-off's. The extraction runs
@@ -18,6 +16,11 @@ extract_apart $::env(ECO_IN) $stage_dir/eco_$mode.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/eco_$mode.spef
 }
+# The SDC once more with the tree taken as built, now that the clock
+# arrivals come from the SPEF. Placement estimates in between (as
+# read_timing_corners gives them when asked) left the resizer's parasitics
+# state inconsistent, and hold repair stopped on EST-0104.
+reread_constraints $mode
 
 # The resizer works from the extracted values from the start, as
 # repair_timing would set it on a routed block.

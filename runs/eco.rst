@@ -464,3 +464,12 @@ session reads the SPEF. ``eco_route.tcl`` writes the routed database before
 it is timed and renames it to the stage's output once the goals are met.
 The SPEF of ``routed.odb`` written this way has the same size, to the byte,
 as the one the old shift session wrote by extracting in place.
+
+With the extraction apart, the first functional session stopped in its hold
+repair on ``[ERROR EST-0104] inconsistent parasitics state``: it had timed
+placement estimates (``read_timing_corners $mode placement``) before the
+SPEF, as a way to take the tree as built. ``eco.tcl`` now reads the timing
+without estimates, reads the SPEF and reads the SDC again with the tree
+taken as built (``reread_constraints``), as the clock tree stage does. The
+shift session of this chain ran under the earlier script (commit b83272b),
+whose figures it gave, and was not run again.
