@@ -473,3 +473,63 @@ without estimates, reads the SPEF and reads the SDC again with the tree
 taken as built (``reread_constraints``), as the clock tree stage does. The
 shift session of this chain ran under the earlier script (commit b83272b),
 whose figures it gave, and was not run again.
+
+Sign-off of the final database after the ECO
+--------------------------------------------
+
+``make gds`` on the chain's ``eco.odb`` (functional session and routing of
+commit 5b9875f), then ``signoff run signoff/ispr.toml --record`` on the tree
+of that commit; its figures are the row of ``runs/signoff.csv``. Verdict
+SIGNOFF FAIL with 22 checks passed. slack, electrical, clocks and ir failed
+only on their pending rows ("nothing fails under the pending row"), which
+are removed from ``signoff/pending`` with this record:
+
+- slack: setup +5.7 ps (func SS), hold +4.4 ps (FF), shift setup +555.0 ps;
+- electrical: no slew or load violation;
+- clocks: worst register clock pin slew at TT 56.0 ps against 60 ps;
+- ir: 0.891% (6.24 mV) against 1.25%; power 101.2 mW.
+
+lvs passes (the 17 wire ends of the earlier run are gone with the patches),
+and the grid via of V7.AUX.1 is gone. Two items stay open:
+
+- routing: 229 corner-to-corner spacing markers (76 on M2, 151 on M3, 2 on
+  M4), for example ``_005605_`` and ``net16504`` at (76.452, 87.543) um;
+- drc: 25 M2.S.6 and 46 M3.S.6 (the same rule in the deck) in 66 of the
+  die's 330 windows, sampled.
+
+The routed database before the ECO had none, and each ECO routing session
+ended with 0 violations of its own count. The likely reading is that the
+router does not weigh corner spacing against the held special wiring; it
+has not been checked on a small case, nor has it been read which markers
+touch a net that the ECO routed. Not fixed in this record.
+
+The project's checks of the same final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make clock_check``
+     - fails: clk insertion 387.4 ps at SS (limit 350) at
+       ``u_fdst.u_core.u_transpose.write_bank[66]``, skew 97.8 ps at SS
+       and 83.8 ps at FF (limit 80), earliest sink
+       ``u_feeder.ring[2][53]`` at 289.5 ps; aclk 212.6 to 221.7 ps at SS
+   * - ``make check_vt_final``
+     - passes: 7.6% SLVT of 103,768 logic cells (7,843)
+   * - ``make scan_shift``
+     - passes: eight chains (2,211 flops each in chains 1 to 7)
+   * - ``make scan_shift_bad``
+     - passes: the broken chain 2 fails and the other seven pass
+
+The clock check's miss is not the clock ECO's. The latest sink,
+``write_bank[66]``, hangs on ``clknet_1_1__leaf__086470_``, whose driver's
+input has the worst clock-tree slew at SS (173.1 ps at
+``clkbuf_1_1__f__086470_/A``). That input net, ``clknet_0__086470_``, is a
+three-pin root net with the tree's non-default rule, routed with 231 um of
+wire (128 um on M5, 98 um on M4) for pins that lie within 52 um of each
+other. Its wires and those of the leaf below are the same in ``routed.odb``
+and in the final database, so the ECO did not touch them, and the clock
+tree stage had already read 363.8 ps as its latest arrival before routing
+(``runs/rebuild.rst``). Why the router took that detour has not been read.
+The clock check was not run on the routed database before the ECO.

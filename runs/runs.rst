@@ -189,6 +189,15 @@ placement, global-route or extracted parasitics as the stage has them.
      - 0 (router and sign-off routing); drc deck: 1 grid via (V7.AUX.1)
      - 15,617 um2 of cells; IR 0.338% VDD, 0.889% VSS; 101.1 mW
      - rebuild.rst
+   * - ECO chain on the routed rebuild (flow of commit 5b9875f; the shift session under commit b83272b): clock, shift and functional sessions, each routed with the kept wires held; final, GDS and the block's recorded sign-off run (``--record``)
+     - final database after the ECO; sign-off FAIL, 22 checks passed: the failures of slack, electrical, clocks and ir are only their pending rows, which are now removed; routing and drc open
+     - +5.7 / 0 (sign-off, extracted)
+     - +555.0 (sign-off SS)
+     - +4.4 / +4.4 (sign-off, FF)
+     - none
+     - router's check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4); drc deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes
+     - 15,635 um2 of cells; IR 0.891%; 101.2 mW; TT clock pin slew 56.0 ps; clock check fails (SS insertion 387.4 ps, skew 97.8 ps)
+     - eco.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

@@ -9,60 +9,60 @@ inverse DST-VII and reconstruction. The block is hardened in ASAP7 for
 1.0 GHz at SS with seven SRAM macros, and the chip places four copies in a
 row, chained by a 96-bit feeder bus that crosses each instance in two cycles.
 
-<img src="runs/ispr_rebuild_routed.png" width="200" alt="routed rebuild of the ispr block before its ECO: source and delay SRAMs on the west edge, reference SRAMs on the east edge, routing on M2 to M4 shown">
+<img src="runs/ispr_final.png" width="200" alt="final ispr block after its ECO: source and delay SRAMs on the west edge, reference SRAMs on the east edge, routing shown">
 <img src="runs/ispr_pair_final.png" width="420" alt="ispr_pair: outlines of the two blocks abutted west to east, the M9 straps of both rails, the bumps, and the port buffers in the margin">
 
-Left, the rebuilt block, routed and filled before its ECO, 143.6 x 215.5 um;
-right, the pair, two blocks abutted with no channel in a 304.5 x 232.7 um
-die, whose margin holds the port buffers. The block's picture comes from the
-scratch final database of the rebuild before its ECO (`runs/rebuild.rst`),
-the pair's from the first pass (tree of commit 25cf0eb), drawn by
+Left, the block's final database after its ECO, 143.6 x 215.5 um; right,
+the pair, two blocks abutted with no channel in a 304.5 x 232.7 um die,
+whose margin holds the port buffers. The block's picture comes from the
+final database of the ECO chain of commit 5b9875f (`runs/eco.rst`), the
+pair's from the first pass (tree of commit 25cf0eb), drawn by
 `scripts/layout_picture.py`.
 
 ## State
 
 Neither level is signed off. The block has been rebuilt from synthesis
-with a fix at the cause of each miss of the first pass (`runs/rebuild.rst`):
-a tie cell for every constant pin, packed transpose banks that the rtl
-check proves, a new power grid (`runs/grid.rst`), repair of both modes
-before routing, a clock tree that keeps the SRAM clock pins and splits the
-largest clock gates, a gap at the seam of the source SRAMs and global-route
-adjustments. The rebuild routed with no violation, and a sign-off run of
-that routed database before its ECO (a scratch run on the tree of commit
-6621be1, not the recorded run) ended SIGNOFF FAIL with 24 checks passed:
-ir, routing and lvs pass, and drc (one grid via), slack (-11.1 ps setup,
--0.8 ps hold), electrical (44 scan enable pins) and clocks (six clock pins
-at 134 ps of slew at TT) fail. The ECO stage, which repairs slack and slew
-on extracted values, has run its shift session (hold +5.0 ps, no slew
-violation at the flow's extraction), but its routing met 1.24 million
-violations in its first iteration and was stopped, cause not yet read.
-Its functional session, the final database after it and the block's
-recorded sign-off run are not done, nor is the pair on the rebuilt block. The
-final stage now removes the grid via that drc found (`flow/pg_vias.tcl`),
-after which sign-off's drc check passes on the same routed database.
+with a fix at the cause of each miss of the first pass (`runs/rebuild.rst`)
+and taken through its ECO stage to a final database (`runs/eco.rst`): a
+clock ECO for the clock pin slew at TT, then repair of the shift and the
+functional mode on extracted values, each routed with every kept wire held
+as special wiring, so that the router touches only the nets that changed.
+The block's recorded sign-off run of that final database (tree of commit
+5b9875f, figures in `runs/signoff.csv`) passed 22 checks, among them
+slack (setup +5.7 ps, hold +4.4 ps), electrical, clocks (56.0 ps at TT),
+ir (0.891%) and lvs; it ended SIGNOFF FAIL only because the pending rows of
+the four checks that now pass were still listed (they are removed). Two
+checks stay open on one fault: 229 corner-to-corner spacing markers on M2
+to M4 in the routing check and 71 in the DRC deck's sampled windows, all
+from the ECO's routing, which its router did not flag. The project's clock
+check fails (insertion 387.4 ps against 350 at SS, skew 97.8 ps against
+80), on a root clock net that the route stage laid with a long detour,
+before the ECO.
 
-Rows marked "rebuild" below come from that scratch run; the others still
-give the first pass: the block's whole sign-off runs 3 and 4 of the routed
-block of commit 294439b (`runs/signoff_first.rst`, `runs/signoff.csv`) and
-the pair's run 2 on the tree of commit 25cf0eb (`runs/pair_first.rst`).
-The locked limits set the IR split to 1.25% in the block and 0.75% in the
-pair and fix the outline at 143.586 x 215.46 um. The RTL is frozen (see RTL
-freeze below).
+The pair has not been signed off on the rebuilt block; its rows below
+still give the first pass. Rows marked "final" come from the block's
+recorded run above and the project's checks of the same database; the
+others give the first pass: the block's whole sign-off runs 3 and 4 of the
+routed block of commit 294439b (`runs/signoff_first.rst`) and the pair's
+run 2 on the tree of commit 25cf0eb (`runs/pair_first.rst`). The locked
+limits set the IR split to 1.25% in the block and 0.75% in the pair and
+fix the outline at 143.586 x 215.46 um. The RTL is frozen (see RTL freeze
+below).
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
-| bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | sign-off bench and gatesim, runs 3 and 4 | met |
-| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | runs 3 and 4, `bench_candidate_cycles`, `bench_lanes` | met |
-| feeder crossing at most 2 cycles | 2 | runs 3 and 4, `bench_feeder_cycles` | met |
+| bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | final, bench and gatesim (24 of 24) | met |
+| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | final, `bench_candidate_cycles`, `bench_lanes` | met |
+| feeder crossing at most 2 cycles | 2 | final, `bench_feeder_cycles` | met |
 | about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000 | rebuild, `synth_cells`; `runs/lanes.rst` | measured at LANES = 2 |
-| 1.0 GHz at SS, func | setup WNS -11.1 ps, TNS -29.1 ps (6 endpoints) before the ECO (first pass -12.6 ps) | rebuild, slack | open (ECO not through) |
-| hold at every corner | func and shift FF -0.8 ps (2 endpoints) before the ECO; removal holds (first pass -15.2 ps and removal -71.2 ps); the ECO's shift session reads +5.0 ps at the flow's extraction | rebuild, slack; `runs/rebuild.rst` | open (ECO not through) |
-| scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist | `make scan_shift` on the final netlist; `make scan_shift_bad` fails as it must | met; shift hold open (above) |
-| insertion at most 350 ps, skew at most 80 ps, both clocks | SS 289.0 to 339.5 ps, skew 50.5 ps; FF 192.1 to 251.6 ps, skew 59.5 ps (func and shift alike) | `make clock_check` on the final database and SPEF | met |
-| slew limits (Liberty 320 ps) | 44 scan enable pins over at SS, worst 368 ps, before the ECO (first pass: 100 pins, worst 1.371 ns on the single tie net); clock pins at TT: 6 at 134.5 ps against sign-off's 60 ps | rebuild, electrical and clocks | open |
-| routing on M1 to M7, clean | 0 router violations after 9 iterations, sign-off routing and lvs pass; DRC deck: one M7-M8 grid via with its cuts outside the metal (V7.AUX.1), and drc passes once the final stage removes it (`--only drc`) | rebuild, routing, lvs and drc; `runs/rebuild.rst` | routing met before the ECO; drc open |
-| SLVT at most 28% of cells | 7.1% of 106,710 logic cells (7,629 SLVT) | `make check_vt_final` on the final database | met |
-| static IR drop 1.25% in the block | 0.338% on VDD, 0.889% on VSS at 101.1 mW (first pass 3.82% and 2.37%) | rebuild, ir and power; `runs/grid.rst` | met before the ECO; recorded run not yet done |
+| 1.0 GHz at SS, func | setup WNS +5.7 ps (before the ECO -11.1 ps; first pass -12.6 ps) | final, slack | met |
+| hold at every corner | +4.4 ps at FF in both modes, removal holds (first pass -15.2 ps and removal -71.2 ps) | final, slack | met |
+| scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist; the broken netlist fails on its chain | final, `make scan_shift scan_shift_bad` | met |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 289.5 to 387.4 ps, skew 97.8 ps; at FF skew 83.8 ps; aclk 212.6 to 221.7 ps at SS. The latest sink hangs below a root clock net routed with 231 um of wire for pins within 52 um, unchanged by the ECO | final, `make clock_check`; `runs/eco.rst` | open |
+| slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no pin over its limit (before the ECO 44 scan enable pins, worst 368 ps); worst register clock pin at TT 56.0 ps (before the clock ECO 134.5 ps) | final, electrical and clocks | met |
+| routing on M1 to M7, clean | routing check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4), all from the ECO's routing; DRC deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes; the grid via of V7.AUX.1 is removed | final, routing, drc and lvs; `runs/eco.rst` | open |
+| SLVT at most 28% of cells | 7.6% of 103,768 logic cells (7,843 SLVT) | final, `make check_vt_final` | met |
+| static IR drop 1.25% in the block | 0.891% (6.24 mV) at 101.2 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
 | block Liberty within 10 ps of the routed block | every port arc within 7.4 ps at SS, 5.1 ps at TT and 4.1 ps at FF, in both modes | `make compare_views` on scratch views of the final database, `runs/views.rst` | met |
 | pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks 63.7 ps on both at SS (clk) and 62.8 and 59.3 ps (aclk) | pair flow (`make pair_gds`), `runs/pair_first.rst` | met |
 | pair: flat timing at SS and FF in both modes | func SS setup -12.6 ps (the block's own paths, twice); func FF hold -15.2 ps; shift hold -48.1 ps (reset removal); feeder link +372.5 ps setup, +76.9 ps hold | `make pair_flat_timing` | open |
@@ -70,7 +70,7 @@ freeze below).
 | pair: IR drop 0.75% at the bump pitch of its documents | 2.47% on VDD (17.3 mV in `u_ispr0`) at the first pass's 32.4 um bumps; the new grid estimates 0.294% on VDD and 0.341% on VSS as sign-off computes it | pair run 2, ir; `make pair_ir`, `runs/pair_ir.rst` | open |
 | pair: sign-off checks of its own layout | routing clean (0 router violations), DRC deck clean, lvs finds two output ports shorted inside each block (`s_axi_bresp[0]` to `s_axi_rresp[0]`, one tie cell; each has its own in the rebuild) | pair run 2 | open (lvs) |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
-| coverage 90% of lines and branches | passes | runs 3 and 4, coverage | met |
+| coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | final, coverage | met |
 
 What the sign-off command does not measure is covered by the project's own
 checks: the scan shift simulation, the clock tree check, the SLVT share, the
