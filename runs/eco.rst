@@ -498,10 +498,15 @@ and the grid via of V7.AUX.1 is gone. Two items stay open:
   die's 330 windows, sampled.
 
 The routed database before the ECO had none, and each ECO routing session
-ended with 0 violations of its own count. The likely reading is that the
-router does not weigh corner spacing against the held special wiring; it
-has not been checked on a small case, nor has it been read which markers
-touch a net that the ECO routed. Not fixed in this record.
+ended with 0 violations of its own count. Comparing every net's shapes in
+``routed.odb`` and in the final database, 610 nets changed, and each of the
+229 markers touches one of them (223 touch one such net, 6 touch two). The
+router therefore does not weigh corner spacing against the held special
+wiring; that is read from the outcome, not from its source, and was not
+tried on a small case. Not fixed in this record. A fix has to let the
+router see the held neighbours as wires of signal nets in the windows it
+routes, or check corner spacing after it and route the named nets again
+with their neighbours released.
 
 The project's checks of the same final database:
 
