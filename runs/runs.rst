@@ -198,6 +198,15 @@ placement, global-route or extracted parasitics as the stage has them.
      - router's check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4); drc deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes
      - 15,635 um2 of cells; IR 0.891%; 101.2 mW; TT clock pin slew 56.0 ps; clock check fails (SS insertion 387.4 ps, skew 97.8 ps)
      - eco.rst
+   * - pair on the final block's views (flow of commit e941af3): synthesis to GDS, flat timing, timing through the views, sign-off run (not recorded; record renewed by an --only run)
+     - pair GDS; sign-off FAIL, 23 passed: ir and lvs pass (pending rows removed), drc fails, slack open on its tool: row, levels open
+     - +5.7 / 0 (flat, SS); +84.9 through the views
+     - +512.3 (flat, SS)
+     - +3.7 / +3.7 (flat, FF); +27.2 through the views
+     - none
+     - routing clean; drc deck: 30 M2.S.6, 56 M3.S.6, 30 M4.S.2 in 149 sampled windows
+     - IR 0.32% VDD, 0.34% VSS; 202.8 mW
+     - pair_rebuild.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

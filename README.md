@@ -39,10 +39,14 @@ check fails (insertion 387.4 ps against 350 at SS, skew 97.8 ps against
 80), on a root clock net that the route stage laid with a long detour,
 before the ECO.
 
-The pair has not been signed off on the rebuilt block; its rows below
-still give the first pass. Rows marked "final" come from the block's
-recorded run above and the project's checks of the same database; the
-others give the first pass: the block's whole sign-off runs 3 and 4 of the
+The pair was built again on the views of that final block
+(`runs/pair_rebuild.rst`): its flat timing and its timing through the
+block's views pass at SS and FF in both modes, and its sign-off run passes
+ir (0.34%) and lvs, fails drc on the block's corner spacing and on 30 M4
+spacing markers not yet read, and keeps slack open on its `tool:` row.
+Rows marked "final" come from the block's recorded run above and the
+project's checks of the same database, rows marked "pair rebuild" from the
+pair's run; the others give the first pass: the block's whole sign-off runs 3 and 4 of the
 routed block of commit 294439b (`runs/signoff_first.rst`) and the pair's
 run 2 on the tree of commit 25cf0eb (`runs/pair_first.rst`). The locked
 limits set the IR split to 1.25% in the block and 0.75% in the pair and
@@ -63,12 +67,12 @@ below).
 | routing on M1 to M7, clean | routing check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4), all from the ECO's routing; DRC deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes; the grid via of V7.AUX.1 is removed | final, routing, drc and lvs; `runs/eco.rst` | open |
 | SLVT at most 28% of cells | 7.6% of 103,768 logic cells (7,843 SLVT) | final, `make check_vt_final` | met |
 | static IR drop 1.25% in the block | 0.891% (6.24 mV) at 101.2 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
-| block Liberty within 10 ps of the routed block | every port arc within 7.4 ps at SS, 5.1 ps at TT and 4.1 ps at FF, in both modes | `make compare_views` on scratch views of the final database, `runs/views.rst` | met |
+| block Liberty within 10 ps of the routed block | every port arc within 9.9 ps at SS, 8.5 ps at TT and 8.7 ps at FF in func mode, 7.6, 5.9 and 5.3 ps in shift mode | final, `make compare_views` on the views of the final database | met |
 | pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks 63.7 ps on both at SS (clk) and 62.8 and 59.3 ps (aclk) | pair flow (`make pair_gds`), `runs/pair_first.rst` | met |
-| pair: flat timing at SS and FF in both modes | func SS setup -12.6 ps (the block's own paths, twice); func FF hold -15.2 ps; shift hold -48.1 ps (reset removal); feeder link +372.5 ps setup, +76.9 ps hold | `make pair_flat_timing` | open |
-| pair: timing through the block's views, budgets from the blocks' registers | func meets setup (+71.7 ps) and hold (+27.8 ps); shift FF hold -20.6 ps (removal of `rst_n`); 10 to 61 ps more slack than flat timing on the same paths | `make pair_abutment`, `runs/abutment.rst` | open |
-| pair: IR drop 0.75% at the bump pitch of its documents | 2.47% on VDD (17.3 mV in `u_ispr0`) at the first pass's 32.4 um bumps; the new grid estimates 0.294% on VDD and 0.341% on VSS as sign-off computes it | pair run 2, ir; `make pair_ir`, `runs/pair_ir.rst` | open |
-| pair: sign-off checks of its own layout | routing clean (0 router violations), DRC deck clean, lvs finds two output ports shorted inside each block (`s_axi_bresp[0]` to `s_axi_rresp[0]`, one tie cell; each has its own in the rebuild) | pair run 2 | open (lvs) |
+| pair: flat timing at SS and FF in both modes | func SS setup +5.7 ps, hold +13.6 ps; FF hold +3.7 ps in both modes; shift SS setup +512.3 ps (first pass: -12.6 ps setup, -48.1 ps shift hold) | `make pair_flat_timing` on the pair rebuilt on the final block's views (pair rebuild) | met |
+| pair: timing through the block's views, budgets from the blocks' registers | func SS setup +84.9 ps, FF hold +27.2 ps in both modes; 110 of the worst block pins differ from flat timing by more than 10 ps, not yet explained | pair rebuild, `make pair_abutment pair_abutment_compare`, `runs/pair_rebuild.rst` | met; comparison open |
+| pair: IR drop 0.75% at the bump pitch of its documents | 0.32% on VDD, 0.34% on VSS (first pass 2.47% on VDD) | pair rebuild, ir | met |
+| pair: sign-off checks of its own layout | routing clean, lvs passes; DRC deck: 30 M2.S.6 and 56 M3.S.6 (the block's corner spacing) and 30 M4.S.2 inside both blocks, not yet read | pair rebuild | open (drc) |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
 | coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | final, coverage | met |
 
@@ -80,8 +84,8 @@ open because the sign-off command can't serve the design: the pair has no
 register of its own, so its slack check counts the port budgets from the
 clock edge at the pair's ports, while the blocks' registers see that edge
 about 370 ps later at SS, and port paths miss by up to that much (`tool:`
-row `ispr_pair:slack`). The pair's flat timing stands in for it, and fails
-on its own (table above). Open items with their figures are in
+row `ispr_pair:slack`, tried again with signoff 1.6d on the rebuilt pair).
+The pair's flat timing stands in for it, and passes (table above). Open items with their figures are in
 `signoff/pending`, every run is in `runs/runs.rst`, and each run that decided
 something has a record there.
 
