@@ -134,9 +134,10 @@ takes about three hours and 42 GB:
 - `make gds` builds the block from synthesis to GDS, one stage at a time
   (`synth floorplan pdn scan place cts grt route eco final gds`); each
   stage restarts from the previous stage's database and reruns only when
-  the content of its own inputs changed. The ECO stage repairs the routed
-  block on extracted values, shift mode and then the functional mode, and
-  routes only the nets it changed (`runs/eco.rst`). `make ir_estimate`
+  the content of its own inputs changed. The ECO stage buffers the clock
+  pins over the typical-corner slew target, then repairs the routed block
+  on extracted values, shift mode and then the functional mode, and routes
+  only the nets it changed, with every other wire held (`runs/eco.rst`). `make ir_estimate`
   judges the grid at placement with the workload's activity of the last
   sign-off run.
 - `make views compare_views clock_check check_vt_final scan_shift
