@@ -148,6 +148,48 @@ dict for {net over_pins} $by_net {
   }
 }
 
+# Clock nets that the router took far round: in routed.odb six root nets
+# of the transpose banks' gated clocks (clknet_0__086470_ and others, 3
+# pins each, 55 to 58 um of half perimeter) carry 142 to 231 um of wire,
+# on a global route that skirts the west column with the double spacing of
+# their non-default rule; the one of _086470_ alone adds 53 ps at SS to
+# half of its sinks (runs/eco.rst). Such a net keeps its pins and is routed
+# again without the rule: a net is taken when its wire is longer than
+# twice the half perimeter of its pins and 20 um.
+proc wire_length {net} {
+  set length 0
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] ne "box"} continue
+    lassign $shape - layer x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  return [ord::dbu_to_microns $length]
+}
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set detours 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getITerms]] < 2} continue
+  set length [wire_length $net]
+  set span [half_perimeter $net]
+  if {$length <= 2 * $span + 20} continue
+  utl::info FLW 143 [format "%s: %.1f um of wire for %.1f um of half perimeter, routed again without its non-default rule" \
+    [$net getName] $length $span]
+  $net setNonDefaultRule NULL
+  dict set touched [$net getName] 1
+  incr detours
+}
+
 # legalization of the new buffers alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -179,5 +221,5 @@ foreach name [dict keys $touched] {
     utl::error FLW 137 "net $name has neither wires nor guides after the global routing"
   }
 }
-utl::info FLW 138 "$added clock buffers added; [dict size $touched] nets to route again"
+utl::info FLW 138 "$added clock buffers added, $detours clock nets taken off their detour; [dict size $touched] nets to route again"
 write_db $::env(ECO_OUT)

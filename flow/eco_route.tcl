@@ -1,4 +1,14 @@
 # Detailed routing of the nets that the ECO left without wires, and the ECO's goals on the routed result
+#
+# Each routing round and each check runs in an openroad session of its own,
+# since the router and its checker share one state within a session: a
+# routing after a check in the same session took the checked wires as its
+# own beside their held copies (354,096 violations at 30% of its first
+# iteration, 41 GB, stopped), and a second routing after a first stopped on
+# DRT-0218. A pass (flow/eco_route_pass.tcl) routes the open nets, or the
+# nets that the markers of the pass or check before named; in the
+# functional stage the check (flow/route_check_run.tcl) then reads the
+# whole block with every wire given back, for up to three rounds.
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -6,114 +16,73 @@ source flow/checks.tcl
 source flow/eco_hold.tcl
 source flow/clock_slew.tcl
 set mode $::env(ECO_MODE)
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
 
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} { utl::error FLW 110 "net [$net getName] has neither wires nor guides" }
-  incr open_nets
+proc run_session {script log settings} {
+  global stage_dir route_threads
+  # Only the names set here are given back their values: unsetting the
+  # whole array would cut it off from the environment of the next child.
+  set saved [dict create]
+  foreach {name value} $settings {
+    if {[info exists ::env($name)]} { dict set saved $name $::env($name) }
+    set ::env($name) $value
+  }
+  set status [catch {exec openroad -exit -no_init -threads $route_threads -log $stage_dir/$log.log flow/$script.tcl >@ stdout 2>@ stderr} message]
+  foreach {name value} $settings {
+    if {[dict exists $saved $name]} { set ::env($name) [dict get $saved $name] } else { unset ::env($name) }
+  }
+  if {$status} { utl::error FLW 179 "session $script failed ($message), see $stage_dir/$log.log" }
 }
 
-# The router takes every net that has guides as its own to route. The
-# database keeps the guides of the global routing for every net, so those of
-# the nets that keep their wires are set aside first and put back after the
-# routing, because the next ECO session's incremental global route gave a
-# changed net no guide when its neighbours had none. The kept wires
-# themselves are held as special wiring (flow/eco_hold.tcl), since the
-# router's incremental mode took them into its first iteration.
-proc restore_guides {net guides} {
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via_layer [odb::Rect box $x0 $y0 $x1 $y1] $congested
-  }
-}
-
-# One routing pass: the nets without wires are routed while every other
-# net's wire is held, except the wires that cross the cells that the ECO
-# changed and the nets named in extra, which are routed again. Returns the
-# nets named by the markers left.
-proc route_pass {pass extra} {
-  global block report_dir mode route_threads threads min_routing_layer max_routing_layer route_iterations
-  set kept [dict create]
-  set kept_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    if {[lsearch -exact $extra [$net getName]] >= 0} {
-      if {![llength $guides]} { utl::error FLW 118 "net [$net getName] is to be routed again but has no guides" }
-      odb::dbWire_destroy [$net getWire]
-      continue
-    }
-    lappend kept_nets $net
-    dict set kept $net $guides
-    $net clearGuides
-  }
-  set cells [eco_cells $block]
-  lassign [hold_wires $kept_nets [keepout_bins $cells 36]] held released
-  foreach net $released {
-    odb::dbWire_destroy [$net getWire]
-    restore_guides $net [dict get $kept $net]
-    dict unset kept $net
-  }
-  set routed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { incr routed }
-  }
-  utl::info FLW 117 [format "pass %d: %d nets held as special wiring, %d routed (%d of them cross the %d changed cells, %d named by markers)" \
-    $pass [llength $held] $routed [llength $released] [llength $cells] [llength $extra]]
-
-  set_thread_count $route_threads
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  set drc_report $report_dir/eco_${mode}_drc.rpt
-  file delete $drc_report
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
-    release_wires $held
-    error $message
-  }
-  set_thread_count $threads
-  release_wires $held
-  dict for {net guides} $kept {
-    restore_guides $net $guides
-  }
-  set named {}
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set text [read $channel]
+set routed_db $stage_dir/eco_${mode}_unchecked.odb
+set named_file $report_dir/eco_${mode}_named.txt
+set input $::env(ECO_IN)
+set extra ""
+# The functional stage is the last that routes: its check covers the wires
+# of every stage before it, and their nets are routed again there. The
+# earlier stages route one round without a check.
+set route_rounds [expr {$mode eq "func" ? 3 : 1}]
+set pass 0
+set names ""
+for {set round 0} {$round < $route_rounds} {incr round} {
+  # up to three passes, each routing again the nets that the router's
+  # markers of the one before name, held wires included
+  for {set step 0} {$step < 3} {incr step} {
+    incr pass
+    file delete $named_file
+    run_session eco_route_pass eco_route_${mode}_pass$pass \
+      [list ECO_MODE $mode ECO_IN $input ECO_OUT $routed_db ECO_EXTRA $extra ECO_PASS $pass ECO_NAMED $named_file]
+    set input $routed_db
+    set channel [open $named_file]
+    set named [string trim [read $channel]]
     close $channel
-    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-      if {[lsearch -exact $named $name] < 0} { lappend named $name }
-    }
-    set markers [regexp -all -line {^violation type:} $text]
-    if {$markers && ![llength $named]} {
-      utl::error FLW 119 "$markers routing violations that name no net, listed in $drc_report"
-    }
-    file copy -force $drc_report $report_dir/eco_${mode}_drc_pass$pass.rpt
+    if {$named eq ""} break
+    set extra $report_dir/eco_${mode}_pass${pass}_named.txt
+    file copy -force $named_file $extra
   }
-  return $named
+  if {$named ne ""} {
+    utl::error FLW 111 "routing violations of the router's count left after pass $pass on the nets of $extra"
+  }
+  if {$mode ne "func"} break
+  set nets_file $report_dir/eco_${mode}_round${round}_nets.txt
+  file delete $nets_file
+  run_session route_check_run eco_check_${mode}_round$round \
+    [list CHECK_DB $routed_db CHECK_TAG eco_${mode}_round$round CHECK_NETS $nets_file]
+  if {![file exists $nets_file]} { utl::error FLW 180 "the check of round $round wrote no $nets_file" }
+  set channel [open $nets_file]
+  set names [string trim [read $channel]]
+  close $channel
+  if {$names eq ""} break
+  set extra $nets_file
+}
+if {$names ne ""} {
+  utl::error FLW 177 "markers of the router's checker left after $route_rounds rounds on the nets of $nets_file"
+}
+if {$mode eq "func"} {
+  utl::info FLW 181 "neither the router nor its checker finds a violation after round $round"
 }
 
-if {$open_nets} {
-  # A marker between a held wire and a routed one is routed again, held
-  # wire included, in a second and a third pass.
-  set named [route_pass 1 {}]
-  for {set pass 2} {[llength $named] && $pass <= 3} {incr pass} {
-    set named [route_pass $pass $named]
-  }
-  if {[llength $named]} {
-    utl::error FLW 111 "routing violations left after the ECO on [llength $named] nets, listed in $report_dir/eco_${mode}_drc.rpt"
-  }
-  utl::info FLW 112 "$open_nets nets routed without violations"
-} else {
-  utl::info FLW 113 "every net keeps its wires, so nothing is routed"
-}
+read_db $routed_db
+set block [ord::get_db_block]
 if {![design_is_routed]} {
   utl::error FLW 114 "nets are left unrouted after the ECO"
 }
@@ -124,8 +93,6 @@ check_placement -verbose
 # The routed database is written first and extracted apart, so that the
 # wires written stay as routed (extract_apart in flow/eco_hold.tcl); it
 # becomes the stage's output only once its goals are met.
-set routed_db $stage_dir/eco_${mode}_unchecked.odb
-write_db $routed_db
 if {$mode eq "clock"} {
   read_typical_timing $routed_db $stage_dir/eco_clock_routed.spef
   set over [clock_pin_slews $clock_slew_limit]
@@ -141,6 +108,22 @@ if {$mode eq "clock"} {
   set worst [lindex [clock_pin_slews 0.0] 0]
   utl::info FLW 141 [format "worst register clock pin slew at the typical corner after the clock ECO: %.1f ps at %s" \
     [lindex $worst 0] [lindex $worst 1]]
+  file rename -force $routed_db $::env(ECO_OUT)
+} elseif {$mode eq "latency"} {
+  # clk's insertion and skew at the slow corner, against the
+  # specification's limits (the targets of the stage lie under them)
+  source flow/clock_latency.tcl
+  read_corner_timing ss $routed_db $stage_dir/eco_latency_routed.spef
+  lassign [tree_spread clk] high low skew
+  utl::info FLW 161 [format "clk at the slow corner after the latency ECO: insertion %.1f ps, earliest sink %.1f ps, skew %.1f ps" \
+    $high $low $skew]
+  # The chain goes on over the limits: the clock check of the final
+  # database (make clock_check) judges them. The first run of the stage
+  # read 363.5 ps and 92.5 ps against a plan of 345.2 ps (runs/eco.rst).
+  if {$high > $clock_insertion_limit || $skew > $clock_skew_limit} {
+    utl::warn FLW 162 [format "clk insertion %.1f ps or skew %.1f ps over %.0f or %.0f ps after the latency ECO" \
+      $high $skew $clock_insertion_limit $clock_skew_limit]
+  }
   file rename -force $routed_db $::env(ECO_OUT)
 } else {
   # timing of the routed result

@@ -60,8 +60,9 @@ INPUTS_cts_shift := flow/cts_shift.tcl flow/repair.tcl flow/timing.tcl $(FLOW_CO
 INPUTS_grt := flow/grt.tcl flow/repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_route := flow/route.tcl $(FLOW_COMMON)
 INPUTS_eco := flow/eco.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_latency := flow/eco_latency.tcl flow/clock_latency.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_eco_clock := flow/eco_clock.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
-INPUTS_eco_route := flow/eco_route.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_eco_route := flow/eco_route.tcl flow/eco_route_pass.tcl flow/route_check_run.tcl flow/eco_hold.tcl flow/route_check.tcl flow/clock_slew.tcl flow/clock_latency.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_final := flow/final.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE
@@ -119,7 +120,13 @@ $(FLOW_STAGES)/eco_clock_placed.odb: $(FLOW_STAGES)/routed.odb $(FLOW_STAMPS)/ec
 $(FLOW_STAGES)/eco_clock.odb: $(FLOW_STAGES)/eco_clock_placed.odb $(FLOW_STAMPS)/eco_route.sha
 	ECO_MODE=clock ECO_IN=$< ECO_OUT=$@ $(call FLOW_OPENROAD,eco_route,_clock)
 
-$(FLOW_STAGES)/eco_shift_placed.odb: $(FLOW_STAGES)/eco_clock.odb $(FLOW_STAMPS)/eco.sha
+$(FLOW_STAGES)/eco_latency_placed.odb: $(FLOW_STAGES)/eco_clock.odb $(FLOW_STAMPS)/eco_latency.sha
+	ECO_IN=$< ECO_OUT=$@ $(call FLOW_OPENROAD,eco_latency)
+
+$(FLOW_STAGES)/eco_latency.odb: $(FLOW_STAGES)/eco_latency_placed.odb $(FLOW_STAMPS)/eco_route.sha
+	ECO_MODE=latency ECO_IN=$< ECO_OUT=$@ $(call FLOW_OPENROAD,eco_route,_latency)
+
+$(FLOW_STAGES)/eco_shift_placed.odb: $(FLOW_STAGES)/eco_latency.odb $(FLOW_STAMPS)/eco.sha
 	ECO_MODE=shift ECO_IN=$< ECO_OUT=$@ ECO_DRC=$(FLOW_STAGES)/reports/route_drc.rpt $(call FLOW_OPENROAD,eco,_shift)
 
 $(FLOW_STAGES)/eco_shift.odb: $(FLOW_STAGES)/eco_shift_placed.odb $(FLOW_STAMPS)/eco_route.sha

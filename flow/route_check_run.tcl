@@ -1,0 +1,26 @@
+# The router's checker on a routed database file (CHECK_DB), in a session
+# of its own (flow/route_check.tcl): its markers go to the reports under
+# CHECK_TAG, and the signal nets that they name, one a line, to CHECK_NETS.
+
+source flow/settings.tcl
+source flow/route_check.tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+# the guides are dropped in this session only; the file keeps them
+take_guides
+set markers [route_markers $::env(CHECK_TAG)]
+set nets {}
+foreach marker $markers {
+  set routable 0
+  foreach name [lindex $marker 2] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    incr routable
+    if {$name ni $nets} { lappend nets $name }
+  }
+  if {!$routable} { utl::error FLW 176 "a marker names no signal net: $marker" }
+}
+set channel [open $::env(CHECK_NETS) w]
+foreach name $nets { puts $channel $name }
+close $channel
+utl::info FLW 182 "[llength $markers] markers on [llength $nets] signal nets"
