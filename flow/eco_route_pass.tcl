@@ -42,7 +42,7 @@ proc restore_guides {net guides} {
 # changed and the nets named in extra, which are routed again. Returns the
 # nets named by the markers left.
 proc route_pass {pass extra} {
-  global block report_dir mode route_threads threads min_routing_layer max_routing_layer route_iterations
+  global block report_dir mode route_threads threads min_routing_layer max_routing_layer route_iterations routed_names
   set kept [dict create]
   set kept_nets {}
   foreach net [$block getNets] {
@@ -71,7 +71,10 @@ proc route_pass {pass extra} {
   }
   set routed 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { incr routed }
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} {
+      incr routed
+      lappend routed_names [$net getName]
+    }
   }
   utl::info FLW 117 [format "pass %d: %d nets held as special wiring, %d routed (%d of them cross the %d changed cells, %d named by markers)" \
     $pass [llength $held] $routed [llength $released] [llength $cells] [llength $extra]]
@@ -110,7 +113,19 @@ proc route_pass {pass extra} {
 # the router's state of the first, in which the held nets had no pins, and
 # stopped on DRT-0218 (guide not connected to design). The nets that the
 # router's markers name go to ECO_NAMED, for the next pass.
+# ECO_DROP_RULE: the named nets come from the router's markers of the pass
+# before, and lose their non-default rule
+if {[info exists ::env(ECO_DROP_RULE)] && $::env(ECO_DROP_RULE)} {
+  foreach name $extra {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      utl::info FLW 187 "$name is routed again without its non-default rule"
+    }
+  }
+}
 set named {}
+set routed_names {}
 if {$open_nets || [llength $extra]} {
   set named [route_pass $::env(ECO_PASS) $extra]
   utl::info FLW 112 [format "pass %d: %d open nets and %d named ones routed; the router's markers name %d nets" \
@@ -121,4 +136,10 @@ if {$open_nets || [llength $extra]} {
 set channel [open $::env(ECO_NAMED) w]
 foreach name $named { puts $channel $name }
 close $channel
+# the nets that this pass routed, for the check after it
+if {[info exists ::env(ECO_ROUTED)] && $::env(ECO_ROUTED) ne ""} {
+  set channel [open $::env(ECO_ROUTED) a]
+  foreach name $routed_names { puts $channel $name }
+  close $channel
+}
 write_db $::env(ECO_OUT)

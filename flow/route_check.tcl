@@ -5,7 +5,8 @@
 # corner-to-corner spacing markers on the final block, each between a net
 # that the ECO routed and a neighbour that it held (runs/eco.rst). The
 # checker itself sees them, held neighbour or not, so the ECO runs it after
-# the routing and routes the nets that it names again.
+# its last routing and reports them (routing the named nets again moved
+# them elsewhere rather than removing them, runs/eco.rst).
 #
 # One check of the whole die took 49 GB and was stopped by the kernel, so
 # the die is checked in columns. The checker works in tiles of seven gcells
@@ -86,8 +87,9 @@ proc near_tile_edge {marker tile} {
 
 # Returns the markers as {type layer nets x0 y0 x1 y1}, with nets the list
 # of net names among the marker's sources and the box in um, and writes
-# them to the reports.
-proc route_markers {tag} {
+# them to the reports. With only (a dict of net names), a marker counts
+# only if it names one of those nets.
+proc route_markers {tag {only {}}} {
   global report_dir route_check_steps
   set block [ord::get_db_block]
   foreach net [$block getNets] {
@@ -110,6 +112,13 @@ proc route_markers {tag} {
   for {set x [$die xMin]} {$x < [$die xMax]} {incr x [expr {4 * $tile}]} {
     set box [list $x [$die yMin] [expr {min($x + 4 * $tile, [$die xMax])}] [$die yMax]]
     foreach marker [check_box $box $tag] {
+      if {[llength $only]} {
+        set touches 0
+        foreach name [lindex $marker 2] {
+          if {[dict exists $only $name]} { set touches 1 }
+        }
+        if {!$touches} continue
+      }
       if {[near_tile_edge $marker $tile]} { lappend doubtful $marker } else { lappend markers $marker }
     }
   }

@@ -8,7 +8,16 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 # the guides are dropped in this session only; the file keeps them
 take_guides
-set markers [route_markers $::env(CHECK_TAG)]
+# CHECK_ONLY, when set, names the nets that the routing since the last
+# check touched, one a line: only markers on them count
+set only [dict create]
+if {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) ne ""} {
+  set channel [open $::env(CHECK_ONLY)]
+  foreach name [split [string trim [read $channel]] \n] { dict set only $name 1 }
+  close $channel
+  if {![dict size $only]} { utl::error FLW 184 "$::env(CHECK_ONLY) names no net" }
+}
+set markers [route_markers $::env(CHECK_TAG) $only]
 set nets {}
 foreach marker $markers {
   set routable 0

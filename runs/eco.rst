@@ -615,8 +615,13 @@ session of a first stopped on DRT-0218 (guide not connected to design),
 since the router kept the first pass's state, in which the held nets had
 no pins. In the functional stage, the last that routes, the check runs
 after the passes on the whole block, and the nets of its markers are
-routed again, held neighbours included, for up to three rounds; the stage
-fails while markers remain. The earlier stages route without the check.
+could be routed again, held neighbours included, in further rounds
+(``ECO_ROUTE_ROUNDS``; from the second round on, the check keeps only
+markers that touch a net routed in that round, since every other pair of
+wires is as the check before found it). That does not converge (next
+section), so the stage runs one round: markers left are reported
+(FLW-177) and do not stop the chain, and sign-off's routing check counts
+them on the final database. The earlier stages route without the check.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -673,3 +678,74 @@ Fixes, both in the ECO chain, and what they gave:
   limits, and the stage's routed database was renamed to its output by
   hand instead of being routed a second time (same script but for that
   check).
+
+The chain of this record
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``routed.odb`` of the rebuild (flow unchanged up to routing since
+commit 271b330), ``make gds`` with the scripts of commit cde267e and the
+changes after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it did
+   * - clock ECO
+     - 16 clock buffers and 7 nets taken off their detour (31 nets routed
+       again; 0 violations of the router's count); worst register clock pin
+       at TT 56.5 ps
+   * - latency ECO
+     - 20 delay buffers taken out (17 nets); clk at SS 395.9 to 363.5 ps of
+       insertion, skew 106.4 to 92.5 ps (FLW-162, over the limits)
+   * - shift ECO
+     - before: setup +554.6 ps, hold -17.3 ps, 44 slew violations; after:
+       hold +5.0 ps, no slew violation; 110 cells, 203 nets; one removal
+       delay cell
+   * - functional ECO
+     - before: setup -18.5 ps (the delay buffers' removal made capture
+       earlier), hold +4.6 ps; 52 cells to SLVT; after: setup +8.0 ps, hold
+       +5.0 ps; 5 cells, 10 nets
+   * - functional routing, round 0
+     - pass 1: 148 open nets (268 routed), 0 violations of the router's
+       count; check: 277 corner spacing markers (88 M2, 187 M3, 2 M4) on
+       421 nets, no other kind
+   * - round 1
+     - pass 4: 421 named nets (526 routed), 3,497 violations in the first
+       iteration, markers on 8 nets left; pass 5: on 3; pass 6: 2 root
+       clock nets with the tree's rule against VDD (M3 spacing, M4 short);
+       pass 7, the two without their rule: 0; check: 259 corner spacing
+       markers (71 M2, 185 M3, 2 M4, 1 M6) on 401 nets, none where a
+       marker of round 0 stood
+   * - stopped
+     - routing the named nets again moved the markers rather than removing
+       them, so the chain was stopped after round 1's check; the stage now
+       runs one round. No final database of this chain was built, and
+       sign-off did not run on it.
+
+How the chain was run, plainly: the scripts changed while it ran, and each
+time the stages before the change were kept rather than run again. Their
+input stamps were renewed by hand (``make build/flow/inputs/base/NAME.sha``)
+and their databases touched, which stands only because each change left
+what those stages had done as it was: the clock stage ran its single
+routing pass under the first driver; the latency stage's first routed
+database was renamed to its output by hand once its limit check became a
+warning; a script edited while its session ran made that session fail at
+its last lines (openroad reads a script as it runs it), after the round-0
+check of the functional stage had written its markers and its 421 nets in
+full; the functional stage was taken up at round 1 (``ECO_RESUME=1``) and,
+after FLW-111 on the two clock nets, at pass 7 (``ECO_RESUME_PASS=7``),
+with the non-default rule dropped from nets that the router names again.
+A run of the whole chain from ``routed.odb`` with the committed scripts has
+not been made.
+
+What is left open: corner spacing against held wiring is a fault of the
+held-wire method itself, which each rerouted net meets again at about the
+same rate (277 markers on the about 860 nets that the four stages routed;
+259 on the 526 of round 1). A fix has to give the router the held
+neighbours as wiring of their own nets, within a window around each
+changed net, which the router's incremental mode met with 2,260
+violations and 35 minutes an iteration on the whole block; restricting
+that mode to windows has not been tried. The clock limits stay open as
+well: the detoured root nets under the west column keep their route when
+routed again, and the delay buffers that can come out are gone.

@@ -198,6 +198,15 @@ placement, global-route or extracted parasitics as the stage has them.
      - router's check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4); drc deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes
      - 15,635 um2 of cells; IR 0.891%; 101.2 mW; TT clock pin slew 56.0 ps; clock check fails (SS insertion 387.4 ps, skew 97.8 ps)
      - eco.rst
+   * - ECO chain from the routed rebuild with the clock latency stage and the router's checker (scripts of commit cde267e and after, run in parts; see eco.rst, The chain of this record): clock, latency, shift and functional sessions, functional routing with two check rounds; stopped
+     - functional routing, round 1; no final database
+     - +8.0 / 0 (ECO session, extracted)
+     - +554.6 (ECO session)
+     - +5.0 / +5.0 (ECO sessions, FF)
+     - none
+     - router's checker: 277 corner spacing markers after round 0, 259 new ones after round 1
+     - clk at SS 363.5 ps of insertion and 92.5 ps of skew after the latency stage (395.9 and 106.4 before it)
+     - eco.rst
    * - pair on the final block's views (flow of commit e941af3): synthesis to GDS, flat timing, timing through the views, sign-off run (not recorded; record renewed by an --only run)
      - pair GDS; sign-off FAIL, 23 passed: ir and lvs pass (pending rows removed), drc fails, slack open on its tool: row, levels open
      - +5.7 / 0 (flat, SS); +84.9 through the views

@@ -39,6 +39,21 @@ check fails (insertion 387.4 ps against 350 at SS, skew 97.8 ps against
 80), on a root clock net that the route stage laid with a long detour,
 before the ECO.
 
+A later chain from the same routed database (scripts of commit cde267e
+and after, `runs/eco.rst`, Corner spacing after the held-wire routing) was
+stopped in its functional routing and built no final database. It read the
+corner-spacing fault down to its geometry (a patch of a rerouted net
+19.7 nm from a held neighbour's corner, which the router does not flag and
+its checker does), added a whole-block check of the router's checker to
+the ECO routing that gave exactly sign-off's 229 markers on the signed
+database, and showed that routing the named nets again only moves the
+markers (277, then 259 new ones). It also added a clock latency stage that
+takes delay buffers out of late branches: clk at SS went from 395.9 to
+363.5 ps of insertion and from 106.4 to 92.5 ps of skew, still over the
+limits, because seven detoured root clock nets by the source SRAMs keep
+their route when routed again. Both faults stay open; the figures of the
+table below are those of the signed database.
+
 The pair was built again on the views of that final block
 (`runs/pair_rebuild.rst`): its flat timing and its timing through the
 block's views pass at SS and FF in both modes, and its sign-off run passes
@@ -62,9 +77,9 @@ below).
 | 1.0 GHz at SS, func | setup WNS +5.7 ps (before the ECO -11.1 ps; first pass -12.6 ps) | final, slack | met |
 | hold at every corner | +4.4 ps at FF in both modes, removal holds (first pass -15.2 ps and removal -71.2 ps) | final, slack | met |
 | scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist; the broken netlist fails on its chain | final, `make scan_shift scan_shift_bad` | met |
-| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 289.5 to 387.4 ps, skew 97.8 ps; at FF skew 83.8 ps; aclk 212.6 to 221.7 ps at SS. The latest sink hangs below a root clock net routed with 231 um of wire for pins within 52 um, unchanged by the ECO | final, `make clock_check`; `runs/eco.rst` | open |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 289.5 to 387.4 ps, skew 97.8 ps; at FF skew 83.8 ps; aclk 212.6 to 221.7 ps at SS. The latest sink hangs below a root clock net routed with 231 um of wire for pins within 52 um, unchanged by the ECO | final, `make clock_check`; `runs/eco.rst` (a later, unfinished chain's latency stage read 363.5 ps and 92.5 ps at SS) | open |
 | slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no pin over its limit (before the ECO 44 scan enable pins, worst 368 ps); worst register clock pin at TT 56.0 ps (before the clock ECO 134.5 ps) | final, electrical and clocks | met |
-| routing on M1 to M7, clean | routing check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4), all from the ECO's routing; DRC deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes; the grid via of V7.AUX.1 is removed | final, routing, drc and lvs; `runs/eco.rst` | open |
+| routing on M1 to M7, clean | routing check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4), all from the ECO's routing, which the router does not flag against held wiring; rerouting the named nets moves them (277, then 259 on a later chain); DRC deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes; the grid via of V7.AUX.1 is removed | final, routing, drc and lvs; `runs/eco.rst` | open |
 | SLVT at most 28% of cells | 7.6% of 103,768 logic cells (7,843 SLVT) | final, `make check_vt_final` | met |
 | static IR drop 1.25% in the block | 0.891% (6.24 mV) at 101.2 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
 | block Liberty within 10 ps of the routed block | every port arc within 9.9 ps at SS, 8.5 ps at TT and 8.7 ps at FF in func mode, 7.6, 5.9 and 5.3 ps in shift mode | final, `make compare_views` on the views of the final database | met |
@@ -72,7 +87,7 @@ below).
 | pair: flat timing at SS and FF in both modes | func SS setup +5.7 ps, hold +13.6 ps; FF hold +3.7 ps in both modes; shift SS setup +512.3 ps (first pass: -12.6 ps setup, -48.1 ps shift hold) | `make pair_flat_timing` on the pair rebuilt on the final block's views (pair rebuild) | met |
 | pair: timing through the block's views, budgets from the blocks' registers | func SS setup +84.9 ps, FF hold +27.2 ps in both modes; 110 of the worst block pins differ from flat timing by more than 10 ps, not yet explained | pair rebuild, `make pair_abutment pair_abutment_compare`, `runs/pair_rebuild.rst` | met; comparison open |
 | pair: IR drop 0.75% at the bump pitch of its documents | 0.32% on VDD, 0.34% on VSS (first pass 2.47% on VDD) | pair rebuild, ir | met |
-| pair: sign-off checks of its own layout | routing clean, lvs passes; DRC deck: 30 M2.S.6 and 56 M3.S.6 (the block's corner spacing) and 30 M4.S.2 inside both blocks, not yet read | pair rebuild | open (drc) |
+| pair: sign-off checks of its own layout | routing clean, lvs passes; DRC deck: 30 M2.S.6 and 56 M3.S.6 (the block's corner spacing) and 30 M4.S.2 inside both blocks: a block M4 wire 36 nm from the M4 of a VIA45 array of the block's grid at the SRAM columns' east edges, read in the pair's GDS, not fixed | pair rebuild | open (drc) |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
 | coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | final, coverage | met |
 
@@ -135,9 +150,13 @@ takes about three hours and 42 GB:
   (`synth floorplan pdn scan place cts grt route eco final gds`); each
   stage restarts from the previous stage's database and reruns only when
   the content of its own inputs changed. The ECO stage buffers the clock
-  pins over the typical-corner slew target, then repairs the routed block
-  on extracted values, shift mode and then the functional mode, and routes
-  only the nets it changed, with every other wire held (`runs/eco.rst`). `make ir_estimate`
+  pins over the typical-corner slew target and routes detoured clock nets
+  again, takes delay buffers out of late clock branches at SS, then
+  repairs the routed block on extracted values, shift mode and then the
+  functional mode. It routes only the nets it changed, with every other
+  wire held, each routing pass in a session of its own, and after the
+  functional routing runs the router's checker on the whole block and
+  reports its markers (`runs/eco.rst`). `make ir_estimate`
   judges the grid at placement with the workload's activity of the last
   sign-off run.
 - `make views compare_views clock_check check_vt_final scan_shift
