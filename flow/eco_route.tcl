@@ -37,13 +37,15 @@ set routed_db $stage_dir/eco_${mode}_unchecked.odb
 set named_file $report_dir/eco_${mode}_named.txt
 set input $::env(ECO_IN)
 set extra ""
-# The functional stage is the last that routes: its check covers the wires
-# of every stage before it. Routing the named nets again in a further round
-# does not converge: on the rebuild, round 1 cleared all 277 markers of
-# round 0 and made 259 new ones elsewhere (runs/eco.rst), so the stage runs
-# one round and reports what its check finds. ECO_ROUTE_ROUNDS sets more.
-# The earlier stages route one round without a check.
-set route_rounds 1
+# The functional stage is the last held-wire routing: its check covers the
+# wires of every stage before it. Routing the named nets again in a further
+# round does not converge: on the rebuild, round 1 cleared all 277 markers
+# of round 0 and made 259 new ones elsewhere (runs/eco.rst). The stage runs
+# the two rounds of that chain and reports what its check finds; the
+# router's own repair (flow/route_fix.tcl) takes the markers up after it.
+# ECO_ROUTE_ROUNDS sets another count. The earlier stages route one round
+# without a check.
+set route_rounds [expr {$mode eq "func" ? 2 : 1}]
 if {[info exists ::env(ECO_ROUTE_ROUNDS)] && $::env(ECO_ROUTE_ROUNDS) ne ""} {
   set route_rounds $::env(ECO_ROUTE_ROUNDS)
 }
@@ -61,7 +63,11 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne ""} {
   foreach file [list $input $extra] {
     if {![file exists $file]} { utl::error FLW 185 "no $file to resume round $first_round from" }
   }
-  set names resumed
+  # the nets that the check of the round before names
+  set nets_file $extra
+  set channel [open $nets_file]
+  set names [string trim [read $channel]]
+  close $channel
 }
 # ECO_RESUME_PASS (a pass number) takes up that round at that pass, with
 # the nets that the router's markers of the pass before name.

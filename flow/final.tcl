@@ -3,11 +3,12 @@
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
-read_db $stage_dir/eco.odb
+read_db $stage_dir/eco_fixed.odb
 
 # grid vias whose cuts stand out of their straps (flow/pg_vias.tcl)
 source flow/pg_vias.tcl
 remove_outstanding_pg_vias {M6-M7 M7-M8}
+trim_feed_arrays VIA45_1_8_58_58 VIA45_1_7_58_58
 
 # Filler and decap cells in every gap left in the rows
 filler_placement $filler_cells

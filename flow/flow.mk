@@ -25,7 +25,7 @@ FLOW_OPENROAD = FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) \
 FLOW_RTL := $(wildcard rtl/*.sv)
 FLOW_SDC := constraints/ispr_common.sdc constraints/ispr_func.sdc constraints/ispr_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route eco final gds flow clean_flow
+.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route eco route_fix final gds flow clean_flow
 
 synth: $(FLOW_SYNTH)
 floorplan: $(FLOW_STAGES)/floorplan.odb
@@ -37,6 +37,7 @@ cts: $(FLOW_STAGES)/cts.odb
 grt: $(FLOW_STAGES)/grt.odb
 route: $(FLOW_STAGES)/routed.odb
 eco: $(FLOW_STAGES)/eco.odb
+route_fix: $(FLOW_STAGES)/eco_fixed.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 flow: place_timing floorplan_check
@@ -63,7 +64,8 @@ INPUTS_eco := flow/eco.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/timing.tc
 INPUTS_eco_latency := flow/eco_latency.tcl flow/clock_latency.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_eco_clock := flow/eco_clock.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_eco_route := flow/eco_route.tcl flow/eco_route_pass.tcl flow/route_check_run.tcl flow/eco_hold.tcl flow/route_check.tcl flow/clock_slew.tcl flow/clock_latency.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-INPUTS_final := flow/final.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+INPUTS_route_fix := flow/route_fix.tcl flow/route_fix_pass.tcl flow/settings.tcl
+INPUTS_final := flow/final.tcl flow/final_hold.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -138,8 +140,17 @@ $(FLOW_STAGES)/eco_func_placed.odb: $(FLOW_STAGES)/eco_shift.odb $(FLOW_STAMPS)/
 $(FLOW_STAGES)/eco.odb: $(FLOW_STAGES)/eco_func_placed.odb $(FLOW_STAMPS)/eco_route.sha
 	ECO_MODE=func ECO_IN=$< ECO_OUT=$@ $(call FLOW_OPENROAD,eco_route,_func)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/eco.odb $(FLOW_STAMPS)/final.sha
+# The router repairs what the ECO's held-wire routing left, with every wire
+# its own net's again (flow/route_fix.tcl).
+$(FLOW_STAGES)/eco_fixed.odb: $(FLOW_STAGES)/eco.odb $(FLOW_STAMPS)/route_fix.sha
+	ROUTE_FIX_IN=$< ROUTE_FIX_OUT=$@ ROUTE_FIX_DRC=$(FLOW_STAGES)/reports/route_fix_drc.rpt $(call FLOW_OPENROAD,route_fix)
+
+# Fill and extraction, then hold repair by threshold-voltage swaps on the
+# extracted block, one mode a session (flow/final_hold.tcl).
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/eco_fixed.odb $(FLOW_STAMPS)/final.sha
 	$(call FLOW_OPENROAD,final)
+	FINAL_MODE=func $(call FLOW_OPENROAD,final_hold,_func)
+	FINAL_MODE=shift $(call FLOW_OPENROAD,final_hold,_shift)
 
 # The SRAM macros have no layout in the kit, so their cells stay empty.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb

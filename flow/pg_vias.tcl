@@ -66,3 +66,45 @@ proc remove_outstanding_pg_vias {layers} {
   }
   utl::info FLW 122 "$removed grid vias with cuts outside their straps removed"
 }
+
+# SRAM feed arrays cut short at their ends
+#
+# The grid feeds each M4 supply pin of an SRAM from the M5 straps through
+# VIA45 arrays of one row of eight cuts, whose M4 enclosure ends where the
+# pin ends. The SRAMs' abstracts put signal pins on the same M4 track 24 nm
+# beyond that end, and the kit has no layout of the SRAMs, so the GDS holds
+# the array's M4 and the signal wire that reaches the pin, and nothing of
+# the pins themselves: the pair's deck run found a block wire 36 nm from
+# such an array's end, against 40 nm (M4.S.2, runs/pair_rebuild.rst). The
+# router keeps the technology LEF's end-of-line spacing to the 96 nm tall
+# pin, which is 24 nm. Each array is replaced by one of seven cuts centred
+# where it stood, whose M4 ends 29 nm further in at each end: 53 nm from
+# the signal pin's end and 65 nm from the 36 nm wire's end. A trimmed
+# array only takes metal away, so no routed wire needs to move.
+proc trim_feed_arrays {name new_name} {
+  set block [ord::get_db_block]
+  set via [$block findVia $name]
+  if {$via eq "NULL"} { utl::error FLW 196 "no via $name in the block" }
+  set params [$via getViaParams]
+  set columns [$params getNumCutCols]
+  set trimmed [odb::dbVia_create $block $new_name]
+  $params setNumCutCols [expr {$columns - 1}]
+  $trimmed setViaParams $params
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] ne $via} continue
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $trimmed $x $y $type
+        incr count
+      }
+    }
+  }
+  if {!$count} { utl::error FLW 197 "no $name array to trim" }
+  utl::info FLW 198 "$count $name arrays replaced by $new_name ($columns to [expr {$columns - 1}] cuts)"
+  return $count
+}
