@@ -10,34 +10,67 @@
 # guides: the pass runs in a session of its own, and when it ends on
 # DRT-1231 the net of the pin named is added to the nets to release and
 # the pass runs again, at most four times.
+#
+# The repair rips up clock nets too: on the rebuild it rerouted the leaf
+# clknet_1_1__leaf__086501_ on a longer way, and two register clock pins
+# went from 56.2 ps to 68.0 and 63.8 ps of slew at the typical corner,
+# over sign-off's 60 ps (runs/eco.rst). So the clock pin slews are read
+# at the typical corner after the repair (flow/route_fix_clock.tcl), and
+# the nets of pins over the limit are routed anew from their guides in a
+# further pass on the repaired database, at most twice.
 
 source flow/settings.tcl
 set release_file $report_dir/route_fix_release.txt
+set over_file $report_dir/route_fix_clock_over.txt
 set log $stage_dir/route_fix_pass.log
-file delete $release_file
-# pins, as the router names them (instance/terminal)
-set released {}
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  set channel [open $release_file w]
-  foreach name $released { puts $channel $name }
-  close $channel
-  set ::env(ROUTE_FIX_RELEASE) $release_file
-  set status [catch {exec openroad -exit -no_init -threads $route_threads -log $log flow/route_fix_pass.tcl >@ stdout 2>@ stderr} message]
-  file copy -force $log $stage_dir/route_fix_pass$attempt.log
-  if {!$status} {
-    utl::info FLW 201 "router's repair done in attempt $attempt; nets of [llength $released] pins routed anew"
-    return
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
-    utl::error FLW 202 "router's repair failed in attempt $attempt ($message), see $log"
-  }
-  if {$pin in $released} {
-    utl::error FLW 204 "DRT-1231 on $pin again after its net was routed anew"
-  }
-  utl::warn FLW 205 "attempt $attempt ended on DRT-1231 at $pin: its net is routed anew in the next"
-  lappend released $pin
+set attempts 0
+
+proc run_session {script log settings} {
+  global route_threads
+  foreach {name value} $settings { set ::env($name) $value }
+  return [catch {exec openroad -exit -no_init -threads $route_threads -log $log flow/$script.tcl >@ stdout 2>@ stderr} message]
 }
-utl::error FLW 206 "router's repair still ends on DRT-1231 after four attempts (pins whose nets were routed anew: $released)"
+
+# One pass from input to the stage's output with the nets of the pins
+# given routed anew, retried on DRT-1231
+proc repair_pass {input pins} {
+  global release_file log stage_dir attempts
+  for {set try 1} {$try <= 4} {incr try} {
+    incr attempts
+    set channel [open $release_file w]
+    foreach name $pins { puts $channel $name }
+    close $channel
+    set status [run_session route_fix_pass $log [list ROUTE_FIX_IN $input ROUTE_FIX_RELEASE $release_file]]
+    file copy -force $log $stage_dir/route_fix_pass$attempts.log
+    if {!$status} {
+      utl::info FLW 201 "router's repair pass $attempts done; nets of [llength $pins] pins routed anew"
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
+      utl::error FLW 202 "router's repair failed in pass $attempts, see $log"
+    }
+    if {$pin in $pins} {
+      utl::error FLW 204 "DRT-1231 on $pin again after its net was routed anew"
+    }
+    utl::warn FLW 205 "pass $attempts ended on DRT-1231 at $pin: its net is routed anew in the next"
+    lappend pins $pin
+  }
+  utl::error FLW 206 "router's repair still ends on DRT-1231 after four tries (pins whose nets were routed anew: $pins)"
+}
+
+repair_pass $::env(ROUTE_FIX_IN) {}
+for {set round 1} {$round <= 2} {incr round} {
+  file delete $over_file
+  if {[run_session route_fix_clock $stage_dir/route_fix_clock$round.log [list ROUTE_FIX_OVER $over_file]]} {
+    utl::error FLW 207 "the clock slew check after the router's repair failed, see $stage_dir/route_fix_clock$round.log"
+  }
+  set channel [open $over_file]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
+  if {$pins eq ""} break
+  utl::warn FLW 208 "[llength $pins] register clock pins over the slew limit at the typical corner after the repair: their nets are routed anew"
+  repair_pass $::env(ROUTE_FIX_OUT) $pins
+}

@@ -26,22 +26,27 @@ set block [ord::get_db_block]
 if {![design_is_routed]} {
   utl::error FLW 190 "[file tail $::env(ROUTE_FIX_IN)] has unrouted nets: the repair expects every net routed"
 }
-# ROUTE_FIX_RELEASE: pins as the router names them in DRT-1231
+# ROUTE_FIX_RELEASE: pins as the router names them in DRT-1231, or
+# register clock pins over the slew limit (flow/route_fix.tcl)
 # (instance/terminal, the instance name as the database keeps it)
 if {[info exists ::env(ROUTE_FIX_RELEASE)] && [file exists $::env(ROUTE_FIX_RELEASE)]} {
   set channel [open $::env(ROUTE_FIX_RELEASE)]
   set pins [split [string trim [read $channel]] \n]
   close $channel
+  set released_nets {}
   foreach pin $pins {
     if {$pin eq ""} continue
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    # two pins of one net: the first took its wires
+    if {$net ne "NULL" && $net in $released_nets} continue
     if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
       utl::error FLW 199 "the net of $pin cannot be routed anew: missing, without wires or without guides"
     }
     odb::dbWire_destroy [$net getWire]
+    lappend released_nets $net
     utl::info FLW 200 "net [$net getName] of $pin is routed anew from its guides"
   }
 }

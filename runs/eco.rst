@@ -749,3 +749,115 @@ violations and 35 minutes an iteration on the whole block; restricting
 that mode to windows has not been tried. The clock limits stay open as
 well: the detoured root nets under the west column keep their route when
 routed again, and the delay buffers that can come out are gone.
+
+The router's own repair, the SRAM feed arrays and hold on the final database
+------------------------------------------------------------------------------
+
+This record takes the chain of the previous section from its functional
+routing to a final database and a sign-off run, with three new steps:
+``flow/route_fix.tcl`` (with ``flow/route_fix_pass.tcl`` and
+``flow/route_fix_clock.tcl``) after the ECO's routing, and in the final
+stage the trimmed SRAM feed arrays (``trim_feed_arrays`` in
+``flow/pg_vias.tcl``) and ``flow/final_hold.tcl``.
+
+Input
+~~~~~
+
+The functional stage's routed database after its two rounds (the
+previous section's ``eco_func_unchecked.odb``, 259 corner spacing markers
+of the router's checker). Its stage end (timing of the routed result) was
+run afterwards with ``ECO_RESUME=2``, which read it as ``eco.odb``:
+functional setup +3.1 ps, hold +4.9 ps on the flow's extraction. The
+functional stage's default is now two rounds, as this chain ran them.
+
+The router's repair with nothing held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held-wire routing leaves corner spacing that the router does not see
+against special wiring. Here the router reads every net with its wires,
+nothing held, through its single-step interface (``detailed_route
+-single_step_dr``, then ``drt::step_dr`` a step): one step in its
+incremental mode over the whole die, which routes only nets without wires
+and checks every worker, then steps in its repair mode, which rip up only
+the nets of workers that hold a marker, the worker window moving by one
+gcell a step. The stock run would go over the whole die three times before
+it repairs (35 min and 37 GB each, previous section).
+
+- First try: ended after 17 minutes of the incremental step on DRT-1231,
+  ``u_fdst.u_core.u_transpose.read_bank[903]$_DFFE_PP_/SE`` has no access
+  point (a scan enable net that kept its wires from the route stage). The
+  router raises it inside a worker and the session ends.
+- Second try, with that pin's net (``net21627``) routed anew from its
+  guides, 12 threads:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - step
+       - markers after it
+       - time
+     * - incremental, whole die
+       - 2,946 (metal spacing 1,148 on M2, 501 M3, 720 M4, 341 M5, 131 M1,
+         55 M6 and M7; 13 shorts; 32 rechecks; 3 end-of-line keep-out;
+         2 cut spacing)
+       - 24 min 5 s
+     * - repair 1 (offset 0)
+       - 1,107
+       - 37 min 52 s
+     * - repair 2 (offset -1)
+       - 250
+       - 19 min 53 s
+     * - repair 3 (offset -2)
+       - 33
+       - 11 min 28 s
+     * - repair 4 (offset -3)
+       - 2 (one M4 spacing, one M3 short)
+       - 28 min 10 s
+     * - repair 5 (offset -4)
+       - 2
+       - 2 min 28 s
+     * - repair 6 (offset -5)
+       - 0
+       - 11 min 9 s
+
+  2 h 18 min in all, peak 46.1 GB of the machine's 47 GB. Most of the
+  2,946 were not in the database before it (the router's checker had
+  found 259 there): they are read by workers whose boxes cut through other
+  nets' wires, the same edge effect that ``flow/route_check.tcl`` works
+  around; each repair step checks again with the window moved.
+
+Both tries ran the pass script by hand; the driver as committed runs the
+pass in a session of its own, adds a DRT-1231 pin's net to the nets routed
+anew and runs it again (at most four times), which is what was done here by
+hand.
+
+Final stage
+~~~~~~~~~~~
+
+- ``trim_feed_arrays``: the grid's VIA45 arrays of eight cuts that feed the
+  SRAMs' M4 supply pins end where the pins end, and the SRAM abstracts put
+  signal pins 24 nm beyond on the same track; with the SRAMs empty in the
+  GDS, the pair's deck read a signal wire 36 nm from such an array's end
+  (M4.S.2, 40 nm; ``runs/pair_rebuild.rst``). The 1,753 arrays are now of
+  seven cuts, centred where they stood, their M4 29 nm shorter at each end.
+  The router's LEF rule (end of line against the 96 nm tall pin) needs
+  only 24 nm, so it could not have kept the wires away. Sign-off's ir after
+  it: 0.897% (0.891% before).
+- Timing after fill and extraction: functional setup +9.8 ps, hold
+  -6.8 ps at FF, on scan-in paths between the transpose banks
+  (``read_bank[617]`` to ``write_bank[857]/SI``), whose capture clock
+  arrives 70 ps after the launch. The repair had routed nets again, clock
+  nets among them.
+- ``flow/final_hold.tcl``, one mode a session on the final SPEF: cells that
+  drive the data part of a path under 2.5 ps of hold slack go to the next
+  slower threshold voltage of the same footprint (SLVT to LVT, LVT to RVT),
+  and a swap that takes setup under 2 ps is undone. 42 swaps, all
+  LVT to RVT: 25 buffers (most of them hold buffers), 13 launch registers
+  and 4 gates: functional setup
+  +9.8 ps, hold +2.5 ps; shift setup +553.7 ps, hold +2.5 ps, no swap.
+  Its first run, with a margin of 1 ps, left -0.2 ps: the timer names a
+  register's output pin as a path's startpoint, so the launch register
+  was never a candidate. The same fault stands in ``path_cells`` of
+  ``flow/eco.tcl``, whose comment says that the launch register is
+  included; it is not fixed there, since that changes the ECO stages'
+  inputs.

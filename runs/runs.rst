@@ -207,6 +207,15 @@ placement, global-route or extracted parasitics as the stage has them.
      - router's checker: 277 corner spacing markers after round 0, 259 new ones after round 1
      - clk at SS 363.5 ps of insertion and 92.5 ps of skew after the latency stage (395.9 and 106.4 before it)
      - eco.rst
+   * - the stopped chain taken to GDS (commit 5e936dd and after): functional stage end, the router's repair with nothing held (``flow/route_fix.tcl``), final stage with the SRAM feed arrays trimmed and hold swaps; the block's sign-off run (not recorded)
+     - final database; sign-off FAIL, 26 passed: routing and drc fail only on their pending rows, clocks fails on two register clock pins at TT (68.0 and 63.8 ps against 60)
+     - +9.8 / 0 (sign-off, extracted)
+     - +553.7 (flow's extraction)
+     - +2.5 / +2.5 (sign-off FF; flow's extraction); -6.8 before the 42 hold swaps
+     - none
+     - router's repair: 2,946 markers of its incremental step, 0 after six repair steps; sign-off routing 0 violations; drc deck 0 in 66 sampled windows
+     - 15,633 um2 of cells; IR 0.897%; 101.2 mW; clock check fails (SS insertion 366.8 ps, skew 93.6 ps; FF skew 83.8 ps)
+     - eco.rst
    * - pair on the final block's views (flow of commit e941af3): synthesis to GDS, flat timing, timing through the views, sign-off run (not recorded; record renewed by an --only run)
      - pair GDS; sign-off FAIL, 23 passed: ir and lvs pass (pending rows removed), drc fails, slack open on its tool: row, levels open
      - +5.7 / 0 (flat, SS); +84.9 through the views

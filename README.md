@@ -24,42 +24,39 @@ pair's from the first pass (tree of commit 25cf0eb), drawn by
 Neither level is signed off. The block has been rebuilt from synthesis
 with a fix at the cause of each miss of the first pass (`runs/rebuild.rst`)
 and taken through its ECO stage to a final database (`runs/eco.rst`): a
-clock ECO for the clock pin slew at TT, then repair of the shift and the
-functional mode on extracted values, each routed with every kept wire held
-as special wiring, so that the router touches only the nets that changed.
-The block's recorded sign-off run of that final database (tree of commit
-5b9875f, figures in `runs/signoff.csv`) passed 22 checks, among them
-slack (setup +5.7 ps, hold +4.4 ps), electrical, clocks (56.0 ps at TT),
-ir (0.891%) and lvs; it ended SIGNOFF FAIL only because the pending rows of
-the four checks that now pass were still listed (they are removed). Two
-checks stay open on one fault: 229 corner-to-corner spacing markers on M2
-to M4 in the routing check and 71 in the DRC deck's sampled windows, all
-from the ECO's routing, which its router did not flag. The project's clock
-check fails (insertion 387.4 ps against 350 at SS, skew 97.8 ps against
-80), on a root clock net that the route stage laid with a long detour,
-before the ECO.
+clock ECO for the clock pin slew at TT, a latency stage that takes delay
+buffers out of late clock branches, repair of the shift and the functional
+mode on extracted values, each routed with every kept wire held as special
+wiring, and then the router's own repair of the whole block with nothing
+held (`flow/route_fix.tcl`), which removes the corner-to-corner spacing
+that the held-wire routing leaves and its router does not see (2,946
+markers of its first step, 0 after six repair steps). The final stage cuts
+the grid's SRAM feed arrays short at the SRAMs' pins (the pair's M4.S.2)
+and swaps 42 cells on short hold paths to RVT.
 
-A later chain from the same routed database (scripts of commit cde267e
-and after, `runs/eco.rst`, Corner spacing after the held-wire routing) was
-stopped in its functional routing and built no final database. It read the
-corner-spacing fault down to its geometry (a patch of a rerouted net
-19.7 nm from a held neighbour's corner, which the router does not flag and
-its checker does), added a whole-block check of the router's checker to
-the ECO routing that gave exactly sign-off's 229 markers on the signed
-database, and showed that routing the named nets again only moves the
-markers (277, then 259 new ones). It also added a clock latency stage that
-takes delay buffers out of late branches: clk at SS went from 395.9 to
-363.5 ps of insertion and from 106.4 to 92.5 ps of skew, still over the
-limits, because seven detoured root clock nets by the source SRAMs keep
-their route when routed again. Both faults stay open; the figures of the
-table below are those of the signed database.
+The block's sign-off run of that final database (tree of commit 5e936dd,
+not recorded; `runs/eco.rst`, The router's own repair) passed 26 checks:
+routing (0 violations) and drc (0 in the deck's 66 sampled windows) fail
+only on their pending rows, which are removed, slack passes (setup
++9.8 ps, hold +2.5 ps), and so do electrical, ir (0.897%), lvs, power and
+the rest. clocks fails: two register clock pins on one leaf read 68.0 and
+63.8 ps at TT against 60, because the repair routed that leaf again on a
+longer way (56.2 ps before it); the repair's driver now reads the clock
+pin slews after it and routes such nets anew. The project's clock check
+fails too (clk insertion 366.8 ps against 350 at SS, skew 93.6 ps against
+80), on root clock nets by the source SRAMs that keep a long detour. The
+table's block rows marked "final" give this database; the recorded
+figures of `runs/signoff.csv` are still those of the chain of commit
+5b9875f, whose routing and drc failed.
 
-The pair was built again on the views of that final block
-(`runs/pair_rebuild.rst`): its flat timing and its timing through the
-block's views pass at SS and FF in both modes, and its sign-off run passes
-ir (0.34%) and lvs, fails drc on the block's corner spacing and on 30 M4
-spacing markers not yet read, and keeps slack open on its `tool:` row.
-Rows marked "final" come from the block's recorded run above and the
+The pair was built again on the views of the block of commit 5b9875f
+(`runs/pair_rebuild.rst`), not yet on this one: its flat timing and its
+timing through the block's views pass at SS and FF in both modes, its
+sign-off run passes ir (0.34%) and lvs, fails drc on that block's corner
+spacing and M4.S.2 (both now fixed in the block), and keeps slack open on
+its `tool:` row.
+
+Rows marked "final" come from the block's sign-off run above and the
 project's checks of the same database, rows marked "pair rebuild" from the
 pair's run; the others give the first pass: the block's whole sign-off runs 3 and 4 of the
 routed block of commit 294439b (`runs/signoff_first.rst`) and the pair's
@@ -74,20 +71,20 @@ below).
 | sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | final, `bench_candidate_cycles`, `bench_lanes` | met |
 | feeder crossing at most 2 cycles | 2 | final, `bench_feeder_cycles` | met |
 | about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000 | rebuild, `synth_cells`; `runs/lanes.rst` | measured at LANES = 2 |
-| 1.0 GHz at SS, func | setup WNS +5.7 ps (before the ECO -11.1 ps; first pass -12.6 ps) | final, slack | met |
-| hold at every corner | +4.4 ps at FF in both modes, removal holds (first pass -15.2 ps and removal -71.2 ps) | final, slack | met |
+| 1.0 GHz at SS, func | setup WNS +9.8 ps (before the ECO -11.1 ps; first pass -12.6 ps) | final, slack | met |
+| hold at every corner | +2.5 ps at FF in both modes after 42 swaps to RVT (-6.8 ps after the router's repair), removal holds (first pass -15.2 ps and removal -71.2 ps) | final, slack; `runs/eco.rst` | met |
 | scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist; the broken netlist fails on its chain | final, `make scan_shift scan_shift_bad` | met |
-| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 289.5 to 387.4 ps, skew 97.8 ps; at FF skew 83.8 ps; aclk 212.6 to 221.7 ps at SS. The latest sink hangs below a root clock net routed with 231 um of wire for pins within 52 um, unchanged by the ECO | final, `make clock_check`; `runs/eco.rst` (a later, unfinished chain's latency stage read 363.5 ps and 92.5 ps at SS) | open |
-| slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no pin over its limit (before the ECO 44 scan enable pins, worst 368 ps); worst register clock pin at TT 56.0 ps (before the clock ECO 134.5 ps) | final, electrical and clocks | met |
-| routing on M1 to M7, clean | routing check: 229 corner-to-corner spacing markers (76 M2, 151 M3, 2 M4), all from the ECO's routing, which the router does not flag against held wiring; rerouting the named nets moves them (277, then 259 on a later chain); DRC deck: 25 M2.S.6 and 46 M3.S.6 in 66 sampled windows; lvs passes; the grid via of V7.AUX.1 is removed | final, routing, drc and lvs; `runs/eco.rst` | open |
-| SLVT at most 28% of cells | 7.6% of 103,768 logic cells (7,843 SLVT) | final, `make check_vt_final` | met |
-| static IR drop 1.25% in the block | 0.891% (6.24 mV) at 101.2 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
-| block Liberty within 10 ps of the routed block | every port arc within 9.9 ps at SS, 8.5 ps at TT and 8.7 ps at FF in func mode, 7.6, 5.9 and 5.3 ps in shift mode | final, `make compare_views` on the views of the final database | met |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 273.2 to 366.8 ps, skew 93.6 ps; at FF skew 83.8 ps (the chain of commit 5b9875f: 387.4 ps and 97.8 ps). The latest sinks hang below root clock nets by the source SRAMs routed with up to 231 um of wire for pins within 52 um; the latency stage took 20 delay buffers out | final, `make clock_check`; `runs/eco.rst` | open |
+| slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no data pin over its limit (before the ECO 44 scan enable pins, worst 368 ps); two register clock pins at TT at 68.0 and 63.8 ps, on one leaf that the router's repair routed again (56.2 ps before it) | final, electrical and clocks | open (clock pins) |
+| routing on M1 to M7, clean | routing check 0 violations, 0 opens, 0 shorts after the router's repair with nothing held (the chain of commit 5b9875f: 229 corner-to-corner spacing markers); DRC deck 0 in its 66 sampled windows; lvs passes | final, routing, drc and lvs; `runs/eco.rst` | met |
+| SLVT at most 28% of cells | 7.6% of 103,791 logic cells (7,837 SLVT) | final, `make check_vt_final` | met |
+| static IR drop 1.25% in the block | 0.897% (6.28 mV) at 101.2 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
+| block Liberty within 10 ps of the routed block | every port arc within 9.9 ps at SS, 8.5 ps at TT and 8.7 ps at FF in func mode, 7.6, 5.9 and 5.3 ps in shift mode | final, `make views compare_views` on the final database | met |
 | pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks 63.7 ps on both at SS (clk) and 62.8 and 59.3 ps (aclk) | pair flow (`make pair_gds`), `runs/pair_first.rst` | met |
 | pair: flat timing at SS and FF in both modes | func SS setup +5.7 ps, hold +13.6 ps; FF hold +3.7 ps in both modes; shift SS setup +512.3 ps (first pass: -12.6 ps setup, -48.1 ps shift hold) | `make pair_flat_timing` on the pair rebuilt on the final block's views (pair rebuild) | met |
 | pair: timing through the block's views, budgets from the blocks' registers | func SS setup +84.9 ps, FF hold +27.2 ps in both modes; 110 of the worst block pins differ from flat timing by more than 10 ps, not yet explained | pair rebuild, `make pair_abutment pair_abutment_compare`, `runs/pair_rebuild.rst` | met; comparison open |
 | pair: IR drop 0.75% at the bump pitch of its documents | 0.32% on VDD, 0.34% on VSS (first pass 2.47% on VDD) | pair rebuild, ir | met |
-| pair: sign-off checks of its own layout | routing clean, lvs passes; DRC deck: 30 M2.S.6 and 56 M3.S.6 (the block's corner spacing) and 30 M4.S.2 inside both blocks: a block M4 wire 36 nm from the M4 of a VIA45 array of the block's grid at the SRAM columns' east edges, read in the pair's GDS, not fixed | pair rebuild | open (drc) |
+| pair: sign-off checks of its own layout | routing clean, lvs passes; DRC deck: 30 M2.S.6 and 56 M3.S.6 (corner spacing of the block of commit 5b9875f) and 30 M4.S.2 inside both blocks (a block M4 wire 36 nm from the end of a grid VIA45 array that feeds an SRAM pin); both are fixed in the final block, on which the pair has not been built again | pair rebuild | open (drc) |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
 | coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | final, coverage | met |
 
@@ -147,7 +144,7 @@ The rest of the flow runs on request, since detailed routing of the block
 takes about three hours and 42 GB:
 
 - `make gds` builds the block from synthesis to GDS, one stage at a time
-  (`synth floorplan pdn scan place cts grt route eco final gds`); each
+  (`synth floorplan pdn scan place cts grt route eco route_fix final gds`); each
   stage restarts from the previous stage's database and reruns only when
   the content of its own inputs changed. The ECO stage buffers the clock
   pins over the typical-corner slew target and routes detoured clock nets
@@ -156,7 +153,13 @@ takes about three hours and 42 GB:
   functional mode. It routes only the nets it changed, with every other
   wire held, each routing pass in a session of its own, and after the
   functional routing runs the router's checker on the whole block and
-  reports its markers (`runs/eco.rst`). `make ir_estimate`
+  reports its markers. The `route_fix` stage then lets the router repair
+  the whole block with nothing held, in single steps around its markers,
+  and routes anew the nets of pins without access point and of clock pins
+  over 60 ps at TT; the final stage trims the SRAM feed arrays and swaps
+  cells on short hold paths to slower threshold voltages (`runs/eco.rst`).
+  The whole repair took 2 h 18 min and 46 GB on 12 threads, so nothing
+  else large fits beside it. `make ir_estimate`
   judges the grid at placement with the workload's activity of the last
   sign-off run.
 - `make views compare_views clock_check check_vt_final scan_shift
