@@ -861,3 +861,50 @@ Final stage
   ``flow/eco.tcl``, whose comment says that the launch register is
   included; it is not fixed there, since that changes the ECO stages'
   inputs.
+
+Sign-off and the project's checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ispr.toml`` on the final database (tree of commit
+5e936dd, not recorded, so ``runs/signoff.csv`` still holds the run of
+commit 5b9875f): SIGNOFF FAIL, 26 checks passed.
+
+- routing: 0 violations, 0 opens, 0 shorts; it failed only on its pending
+  row, which is removed. drc: 0 markers of the deck in its 66 sampled
+  windows of 330; likewise only its pending row, removed. The windows are
+  sampled, so the trimmed feed arrays are judged by the pair's next deck
+  run, not by this one.
+- slack: func setup +9.8 ps at SS, hold +2.5 ps at FF in both modes,
+  shift setup +2,007.7 ps (output setup +553.7 ps); ir 0.897% (VSS,
+  6.28 mV), 0.421% on VDD; power 101.24 mW; electrical, lvs, gatesim,
+  mutants and the rest pass.
+- clocks fails: at TT, ``u_fdst.u_core.u_transpose.write_bank[564]/CLK``
+  at 68.0 ps and ``write_bank[565]/CLK`` at 63.8 ps, against 60. Both hang
+  on ``clknet_1_1__leaf__086501_`` (BUFx12f at (33.3, 163.9) um, five
+  loads up to x = 5.3 um, y = 201.7 um). On ``eco.odb``, before the
+  repair, the same pin read 56.2 ps (wire delay 18.2 ps); after it, 68.0
+  ps (22.3 ps): the repair routed the leaf again on a longer way.
+
+The project's checks of the same database: ``make clock_check`` fails (clk
+at SS 273.2 to 366.8 ps, skew 93.6 ps; at FF skew 83.8 ps; the latest sink
+``write_bank[654]``), ``make check_vt_final`` passes (7.6%, 7,837 of
+103,791), ``make scan_shift scan_shift_bad scan_chains_bad`` pass (eight
+chains shift; the broken netlist fails on chain 2; the mixed chain fails
+the floorplan check), ``make views compare_views`` passes (9.9, 8.5 and
+8.7 ps in func mode at SS, TT and FF; 7.6, 5.9 and 5.3 ps in shift mode).
+
+A clock round, stopped
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/route_fix.tcl`` now reads the clock pin slews at TT after the
+repair (``flow/route_fix_clock.tcl``, which on the repaired database named
+exactly the two pins above) and runs a further pass on the repaired
+database with their net routed anew from its guides. That pass was run by
+hand: its incremental step read 1,076 markers (24 min 14 s), the repair
+steps 49, 7 and 7, and the fourth step, in the router's stubborn-tiles
+mode, was at 2 markers after 32 minutes when it was stopped to land this
+record. No database came from it, so the final database of this record
+keeps the two clock pins over the limit. The router's markers of an
+already clean database again come from its workers' edges, and its last
+markers take long serial steps: that pass alone would have cost about an
+hour and a half with the final stage and sign-off after it.
