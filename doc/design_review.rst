@@ -83,11 +83,14 @@ runs passed, unless another run is named.
        pair. The measured drops moved the split to 1.25% in the block and
        0.75% in the pair (the sum stays 2% per rail), because the block's
        rails and SRAM feeds carry most of the drop.
-     - ``signoff run`` ir at both levels. Open: the block reads 3.82% on
-       VDD and 2.37% on VSS against its 0.5% (whole sign-off runs of the
-       routed block, ``runs/signoff_first.rst``), and the pair 2.47% on VDD
-       against its 1.5% at 32.4 um bump pitch, where its own placed
-       estimate had read 1.19% (``runs/pair_first.rst``).
+     - ``signoff run`` ir at both levels. Met: the block's recorded
+       sign-off run of its final database (tree of commit 919f7fe) reads
+       0.898% on VSS and 0.421% on VDD against 1.25%, and the pair's
+       recorded run on the signed-off block 0.321% on VDD and 0.341% on VSS
+       against 0.75% (``runs/eco.rst``, The clock round;
+       ``runs/pair_rebuild.rst``, The pair on the signed-off block). The
+       first pass had read 3.82% and 2.37% in the block and 2.47% in the
+       pair (``runs/signoff_first.rst``, ``runs/pair_first.rst``).
    * - DR-09
      - A one-cycle ``clk`` event between two ``aclk`` samples was lost.
      - medium
@@ -146,8 +149,12 @@ runs passed, unless another run is named.
        result 580 ps). The pair's flat timing (``make pair_flat_timing``,
        final netlists and SPEF of both levels) reads the feeder link from
        ``u_ispr0`` to ``u_ispr1`` at +372.5 ps setup (SS) and +76.9 ps hold
-       (FF); the run as a whole fails on the block's own paths
-       (``runs/pair_first.rst``).
+       (FF); the run as a whole failed on the block's own paths
+       (``runs/pair_first.rst``). On the pair built on the signed-off block
+       the whole flat run passes (worst of all paths, the feeder link among
+       them: func SS setup +10.0 ps, FF hold +2.6 ps in both modes;
+       ``runs/pair_rebuild.rst``, The pair on the signed-off block); the
+       feeder link's own worst slack was not reported separately there.
    * - DR-16
      - An error arriving while its sticky bit was being cleared was erased by
        the second ``clk`` sample of the same clear.
