@@ -64,7 +64,7 @@ INPUTS_eco := flow/eco.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/timing.tc
 INPUTS_eco_latency := flow/eco_latency.tcl flow/clock_latency.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_eco_clock := flow/eco_clock.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_eco_route := flow/eco_route.tcl flow/eco_route_pass.tcl flow/route_check_run.tcl flow/eco_hold.tcl flow/route_check.tcl flow/clock_slew.tcl flow/clock_latency.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-INPUTS_route_fix := flow/route_fix.tcl flow/route_fix_pass.tcl flow/route_fix_clock.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/settings.tcl constraints/ispr_func.sdc
+INPUTS_route_fix := flow/route_fix.tcl flow/route_fix_pass.tcl flow/route_fix_clock.tcl flow/route_fix_latency.tcl flow/clock_latency.tcl flow/checks.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/settings.tcl constraints/ispr_func.sdc
 INPUTS_final := flow/final.tcl flow/final_hold.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE

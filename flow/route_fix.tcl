@@ -19,7 +19,11 @@
 # driver of a net with a pin over the limit moves to the centre of its
 # loads when it stands away from it, and that net (with the driver's
 # input net, if it moved) is routed anew from its guides in a further
-# pass on that database, at most twice.
+# pass on that database. Once the slews hold, the clock insertion at the
+# slow corner is read (flow/route_fix_latency.tcl): a clock buffer at the
+# far end of a long input wire on the way to a sink later than the target
+# moves halfway towards its driver, and its nets are routed anew the same
+# way. Three rounds at most.
 
 source flow/settings.tcl
 set release_file $report_dir/route_fix_release.txt
@@ -64,9 +68,11 @@ proc repair_pass {input pins} {
 }
 
 repair_pass $::env(ROUTE_FIX_IN) {}
-for {set round 1} {$round <= 2} {incr round} {
+set moved $stage_dir/route_fix_moved.odb
+set moved_names $report_dir/route_fix_moved_names.txt
+file delete $moved_names
+for {set round 1} {$round <= 3} {incr round} {
   file delete $over_file
-  set moved $stage_dir/route_fix_moved.odb
   file delete $moved
   if {[run_session route_fix_clock $stage_dir/route_fix_clock$round.log [list ROUTE_FIX_OVER $over_file ROUTE_FIX_MOVED $moved]]} {
     utl::error FLW 207 "the clock slew check after the router's repair failed, see $stage_dir/route_fix_clock$round.log"
@@ -74,8 +80,21 @@ for {set round 1} {$round <= 2} {incr round} {
   set channel [open $over_file]
   set pins [split [string trim [read $channel]] \n]
   close $channel
+  if {$pins ne ""} {
+    utl::warn FLW 208 "[llength $pins] register clock pins over the slew limit at the typical corner after the repair: their nets are routed anew"
+    repair_pass $moved $pins
+    continue
+  }
+  # insertion at the slow corner, once the slews hold (flow/route_fix_latency.tcl)
+  file delete $over_file
+  if {[run_session route_fix_latency $stage_dir/route_fix_latency$round.log [list ROUTE_FIX_OVER $over_file ROUTE_FIX_MOVED $moved ROUTE_FIX_MOVED_NAMES $moved_names]]} {
+    utl::error FLW 238 "the clock insertion check after the router's repair failed, see $stage_dir/route_fix_latency$round.log"
+  }
+  set channel [open $over_file]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
   if {$pins eq ""} break
-  utl::warn FLW 208 "[llength $pins] register clock pins over the slew limit at the typical corner after the repair: their nets are routed anew"
+  utl::warn FLW 239 "clock buffers moved for insertion at the slow corner: the nets of [llength $pins] pins are routed anew"
   repair_pass $moved $pins
 }
 file delete $moved
