@@ -128,33 +128,32 @@ arrivals and their spread, from the pin to the register clock pins:
      - skew (ps)
    * - ``clk``
      - SS
-     - 318.6
-     - 273.1 to 367.4
-     - 94.3
+     - 325.8
+     - 291.6 to 347.3
+     - 55.6
    * - ``aclk``
      - SS
-     - 324.1
-     - 318.1 to 331.7
+     - 326.1
+     - 320.0 to 333.5
      - 13.5
    * - ``clk``
      - FF
-     - 218.5
-     - 186.6 to 270.9
-     - 84.3
+     - 223.7
+     - 201.9 to 245.5
+     - 43.7
    * - ``aclk``
      - FF
-     - 216.4
-     - 212.6 to 221.6
-     - 9.1
+     - 217.5
+     - 213.7 to 222.7
+     - 9.0
 
 These are the figures of the last ``make clock_check`` run, on the block's
-signed-off final database (tree of commit 919f7fe, ``runs/eco.rst``, The
-clock round), in ``build/views/clock_check/*.log``. Functional and shift
-mode read the same. They miss the block's own targets of 350 ps and
-80 ps on ``clk`` (open item below); the latest sinks are transpose bank
-registers behind root clock nets that the global route took round the
-band east of the source SRAMs. They change with every rebuild of the
-block, and this table is the one place to update. The check reads the
+signed-off final database (commit ae4b069, built by ``make signoff`` in a
+clean clone; ``runs/eco.rst``, The chain from a clean clone), in
+``build/views/clock_check/*.log``. Functional and shift mode read the
+same. They meet the block's own targets of 350 ps and 80 ps, with 2.7 ps
+to spare at SS on the transpose bank registers. They change with every
+rebuild of the block, and this table is the one place to update. The check reads the
 mode's SDC, which puts a ``BUFx2_ASAP7_75t_L`` driver on each clock pin,
 whereas the clock tree arcs of the Liberty models (Clock latency and
 derates, below) start from an ideal edge at the pin and read lower.
@@ -288,9 +287,9 @@ horizontal M8 straps across the whole core, twenty of each rail:
 The grid setting behind them is a width of 1.6 um, a pitch of 10.8 um and an
 offset of 2.0 um (``strap_m8`` in ``flow/settings.tcl``).
 
-Each block draws 101.2 mW at the workload's activity at TT, about 145 mA
-on each rail (the block's recorded sign-off run of the tree of commit
-919f7fe, ``runs/signoff.csv``), so the row draws about 405 mW. Of each
+Each block draws 101.05 mW at the workload's activity at TT, about 144 mA
+on each rail (the block's recorded sign-off run of commit ae4b069,
+``runs/signoff.csv``), so the row draws about 404 mW. Of each
 block's figure, 54.3 mW is in the seven SRAM macros. Their
 views are typical only, and sign-off adds an estimate of 3 mW to each. The
 grid inside the block was sized for about 8.5 mW in each register file
@@ -380,8 +379,8 @@ arc has the insertion delay to the capturing register taken out. The parent
 adds its own latency up to the block's pins, and the delay of whatever
 drives them. The clock pins also carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs with the range of that insertion delay (rising
-edge; the functional models of the signed-off database, tree of commit
-919f7fe):
+edge; the functional models of the signed-off database, commit
+ae4b069):
 
 .. list-table::
    :header-rows: 1
@@ -390,14 +389,14 @@ edge; the functional models of the signed-off database, tree of commit
      - ``clk`` (ps)
      - ``aclk`` (ps)
    * - SS
-     - 245.0 to 354.8
-     - 295.0 to 319.5
+     - 267.6 to 334.7
+     - 297.3 to 321.6
    * - TT
-     - 195.4 to 293.5
-     - 232.0 to 250.1
+     - 214.8 to 270.0
+     - 233.7 to 251.7
    * - FF
-     - 170.7 to 264.7
-     - 200.7 to 215.5
+     - 188.5 to 239.3
+     - 201.9 to 216.7
 
 The models carry no derate. ``write_timing_model`` sets the SDC's derates
 aside while it works (a model written with the block's 5% OCV loaded equals
@@ -518,11 +517,13 @@ wrapper through which ``flow/views.tcl`` reads a mode for the models.
 Open items
 ----------
 
-The block is signed off: its recorded sign-off run of the tree of commit
-919f7fe ends SIGNOFF PASS (``runs/eco.rst``, The clock round). The pair
-built on it ends SIGNOFF OPEN, open only on the row that the sign-off
-command can't serve (``runs/pair_rebuild.rst``, The pair on the
-signed-off block). The items below bear on integration, each with the run
+The block is signed off: its recorded sign-off run of commit ae4b069,
+on the final database that ``make signoff`` built in a clean clone, ends
+SIGNOFF PASS, and so does its run with the release bars (``runs/eco.rst``,
+The chain from a clean clone). The pair built on it
+ends SIGNOFF OPEN, open only on the row that the sign-off command can't
+serve, and its flat timing misses hold at FF by 2.1 ps between the two
+clocks inside ``u_axi`` (item below). The items below bear on integration, each with the run
 that gave its figure. ``signoff/pending`` holds every open sign-off item.
 
 .. list-table::
@@ -532,15 +533,17 @@ that gave its figure. ``signoff/pending`` holds every open sign-off item.
      - figure
      - run
      - pending row
-   * - clock insertion and skew of the block (its own targets 350 ps and
-       80 ps)
-     - ``clk`` at SS 273.1 to 367.4 ps, skew 94.3 ps; at FF skew 84.3 ps.
-       The chip tree balances to the mean arrivals above, so the late
-       branch shows as skew inside the block, which its timing already
-       closes
-     - ``make clock_check`` on the signed-off database
-     - none (the project's own check); the flow now builds the tree without
-       the rule that caused the detour, not yet taken to GDS
+   * - hold between ``aclk`` and ``clk`` inside the block, in a parent
+     - the parent's trees to the two clock pins share no path, so its
+       derates add up on the block's paths between the clocks: in the
+       pair, 8.3 ps worse than alone, hold -2.1 ps at FF. The final stage
+       now keeps 12 ps there (+2.7 ps flat in probes); a chip tree whose
+       clk and aclk branches run apart for more than the pair's (about
+       40 ps at FF) needs that much more
+     - ``make pair_flat_timing`` in the clean clone; ``runs/eco.rst``,
+       Hold of the pair's flat timing
+     - none (the project's own check); the chain with the committed final
+       stage is still to run
    * - the pair's port budgets in sign-off
      - sign-off counts them from the clock edge at the pair's ports, while
        the models' arcs include about 310 ps of the blocks' insertion at
@@ -561,9 +564,9 @@ that gave its figure. ``signoff/pending`` holds every open sign-off item.
      - ``make pair_abutment_compare`` on the pair above
      - none
    * - release
-     - the databases were built in stages on the build machine; a
-       ``make signoff`` from a clean checkout has not been run, and
-       ``signoff run --release`` has run on the block only (SIGNOFF PASS,
-       29 passed)
+     - not made: ``make signoff`` from a clean clone (commit ae4b069)
+       built both levels and the block passes the release bars (SIGNOFF
+       PASS, 29 passed), but the pair's flat timing failed as above; the
+       release waits for the chain with the committed final stage
      - ``runs/eco.rst``
      - none

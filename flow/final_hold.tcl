@@ -20,6 +20,14 @@ set mode $::env(FINAL_MODE)
 set results build/flow/results/asap7/ispr/$variant
 set hold_margin 2.5
 set setup_margin 2.0
+# Paths between clk and aclk get a wider margin. In a parent the two clocks
+# reach the block through trees that share no path, so the parent's early
+# and late derates on them add up on such a path and reconvergence
+# pessimism gives nothing back: in the pair's flat timing the aclk to clk
+# paths of u_axi read 8.3 ps worse than in the block alone (hold -2.1 ps at
+# FF with the block at +2.7 ps), while paths inside one clock read the same
+# (runs/eco.rst, Hold of the pair's flat timing).
+set cross_hold_margin 12.0
 read_db $results/6_final.odb
 # placement estimates first, as the ECO sessions do; the SPEF then stands for every net
 read_timing_corners $mode placement
@@ -64,10 +72,39 @@ set before_setup [worst max]
 set before_hold [worst min]
 utl::info FLW 210 [format "final, %s mode before the hold swaps: setup %.1f ps, hold %.1f ps" $mode $before_setup $before_hold]
 set setup_floor [expr {min($setup_margin, $before_setup)}]
+# paths short of their margin: hold_margin inside one clock,
+# cross_hold_margin between the two
+proc short_paths {} {
+  global hold_margin cross_hold_margin
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $cross_hold_margin)}] \
+    -group_path_count 100000 -endpoint_path_count 4 -sort_by_slack] {
+    set margin $hold_margin
+    if {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
+      set margin $cross_hold_margin
+    }
+    if {[get_property $path slack] < $margin} { lappend short $path }
+  }
+  return $short
+}
+
+proc worst_cross {} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 4 -sort_by_slack \
+    -slack_max 1000] {
+    if {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
+      return [get_property $path slack]
+    }
+  }
+  return ""
+}
+
+set before_cross [worst_cross]
+utl::info FLW 240 [format "final, %s mode before the hold swaps: worst hold between clk and aclk %.1f ps (margin %.1f ps)" \
+  $mode $before_cross $cross_hold_margin]
 set swaps {}
 for {set round 0} {$round < 12} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
-    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set paths [short_paths]
   if {![llength $paths]} break
   set candidates {}
   foreach path $paths {
@@ -88,14 +125,14 @@ for {set round 0} {$round < 12} {incr round} {
     }
     lappend swaps "$name $original $twin"
     incr progress
-    if {[worst min] >= $hold_margin} break
   }
-  if {!$progress || [worst min] >= $hold_margin} break
+  if {!$progress} break
 }
 set after_setup [worst max]
 set after_hold [worst min]
 utl::info FLW 211 [format "final, %s mode after %d hold swaps: setup %.1f ps, hold %.1f ps" \
   $mode [llength $swaps] $after_setup $after_hold]
+utl::info FLW 241 [format "final, %s mode after the hold swaps: worst hold between clk and aclk %.1f ps" $mode [worst_cross]]
 set channel [open $report_dir/final_hold_$mode.txt w]
 puts $channel [format "before: setup %.1f ps, hold %.1f ps\nafter: setup %.1f ps, hold %.1f ps" \
   $before_setup $before_hold $after_setup $after_hold]

@@ -243,6 +243,15 @@ placement, global-route or extracted parasitics as the stage has them.
      - routing clean; drc deck 0 in 149 sampled windows
      - IR 0.321% VDD, 0.341% VSS; 202.8 mW; 85 pins differ from flat timing by more than 10 ps through the views, not traced
      - pair_rebuild.rst
+   * - clean clone, tree without its rule (commits 37cbb6d to ae4b069): synthesis to global route, detailed route, ECO chain, router's repair with its new insertion round, final; ``make signoff``; the block's recorded and release runs and the pair's recorded run from a second clone of ae4b069
+     - final database; SIGNOFF PASS ispr, 28 passed (recorded), 29 passed with the release bars; pair SIGNOFF OPEN ispr_pair, 27 passed, open: slack on its tool: row (recorded)
+     - +12.7 / 0 (sign-off, extracted)
+     - +556.6 (sign-off SS)
+     - +2.7 / +2.7 (sign-off FF), no swap; pair flat func FF -2.1 (aclk to clk in u_axi)
+     - none
+     - detailed route 17 min, 2 violations left to the ECO; router's repair 2 then 100 markers, 0 after one step each; sign-off routing 0; drc deck 0 in 66 sampled windows
+     - 15,573 um2 of cells; IR 0.886%; 101.05 mW; TT clock pins 49.2 ps; clock check passes (SS 291.6 to 347.3 ps, skew 55.6 ps; FF skew 43.7 ps); views within 8.0 ps
+     - eco.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

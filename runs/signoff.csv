@@ -3,29 +3,29 @@ ispr,bench_candidate_cycles,128
 ispr,bench_feeder_cycles,2
 ispr,bench_lanes,2
 ispr,candidate_lane_cycles,256
-ispr,cell_area_um2,15633.3
+ispr,cell_area_um2,15573.3
 ispr,core_area_um2,30013.4
 ispr,die_area_um2,30937
 ispr,excepted_endpoints,12
 ispr,exceptions,6
-ispr,hold_slack_ns,0.002571
+ispr,hold_slack_ns,0.002725
 ispr,max_delays_ns,3
 ispr,period_ns,1
-ispr,power_mw,101.239
-ispr,setup_slack_ns,0.009998
+ispr,power_mw,101.05
+ispr,setup_slack_ns,0.012727
 ispr,synth_cells,97400
 ispr,timed_endpoints,80419
-ispr,wire_length_um,643626
-ispr_pair,cell_area_um2,146.529
+ispr,wire_length_um,632448
+ispr_pair,cell_area_um2,147.054
 ispr_pair,core_area_um2,69376
 ispr_pair,die_area_um2,70858.2
 ispr_pair,excepted_endpoints,8
 ispr_pair,exceptions,6
-ispr_pair,hold_slack_ns,-0.27586
+ispr_pair,hold_slack_ns,-0.27933
 ispr_pair,max_delays_ns,3
 ispr_pair,period_ns,1
-ispr_pair,power_mw,202.813
-ispr_pair,setup_slack_ns,-0.304592
+ispr_pair,power_mw,202.44
+ispr_pair,setup_slack_ns,-0.28439
 ispr_pair,synth_cells,4
 ispr_pair,timed_endpoints,1682
-ispr_pair,wire_length_um,8613.54
+ispr_pair,wire_length_um,8604.62

@@ -21,13 +21,22 @@ its record (`runs/eco.rst`, `runs/pair_rebuild.rst`), drawn by
 
 ## State
 
-The block is signed off: `signoff run signoff/ispr.toml --record` on its
-final database (tree of commit 919f7fe, recorded in `runs/signoff.csv`)
-ends **SIGNOFF PASS ispr, 28 passed** (`runs/eco.rst`, The clock round).
-That database was built on the machine's build folder in stages, some of
-them run by hand in the order that `make gds` runs them (`runs/eco.rst`
-says which); a `make signoff` from a clean checkout has not been run, and
-the project's own clock check still fails (below).
+The block is signed off from a clean checkout: a clone of the repository
+with a build folder of its own ran `make signoff` from synthesis
+(`runs/eco.rst`, The chain from a clean clone), and on its final database
+`signoff run signoff/ispr.toml --record` (commit ae4b069, recorded in
+`runs/signoff.csv`) ends **SIGNOFF PASS ispr, 28 passed**, and the run
+with the release bars (`--release`) ends **SIGNOFF PASS ispr, 29
+passed**. The project's own checks of that database pass, the clock
+check among them (clk at SS 291.6 to 347.3 ps, skew 55.6 ps).
+
+The clean clone's chain ran over two sessions, since no session is long
+enough for all of it: `make grt` from synthesis at commit 37cbb6d, then
+`make route` and `make signoff` after pulling to commit b59db14 and
+ae4b069; the commits between change no input of the stages already built
+(each stage reruns when the content of its inputs changes, and none
+did), and the last one changed only the router's repair stage, which
+`make signoff` ran again with everything after it.
 
 How it got there: the block was rebuilt from synthesis with a fix at the
 cause of each miss of the first pass (`runs/rebuild.rst`) and taken
@@ -36,42 +45,37 @@ at TT, a latency stage that takes delay buffers out of late clock
 branches, repair of the shift and the functional mode on extracted
 values, each routed with every kept wire held as special wiring, and then
 the router's own repair of the whole block with nothing held
-(`flow/route_fix.tcl`), which removes the corner-to-corner spacing that
-the held-wire routing leaves (2,946 markers of its first step, 0 after six
-repair steps). Its clock round reads the register clock pin slews at TT
-after the repair and moves a leaf driver that stands away from its loads
-to their centre (68.0 ps to 49.3 ps at the worst pin, against 60). The
-final stage cuts the grid's SRAM feed arrays short at the SRAMs' pins
-(the pair's M4.S.2) and swaps 69 cells on short hold paths to RVT.
+(`flow/route_fix.tcl`). That chain was first signed off on a database
+built in stages on the build machine (tree of commit 919f7fe), but failed
+the project's clock check (367.4 ps, skew 94.3 ps): the tree's
+double-spacing rule had sent six root clock nets of the transpose banks
+round the congested band east of the source SRAMs. The tree is now built
+without the rule, which also took the detailed route from 3 h 19 min and
+43 GB to 17 minutes and 17 GB; the router's repair stage got a round that
+moves a clock buffer hanging at the far end of a long input wire halfway
+to its driver (u_recon's delay line from 350.1 to under 345.6 ps).
 
-Open on the block: the project's clock check fails (clk insertion
-367.4 ps against 350 at SS, skew 94.3 ps against 80; 84.3 ps at FF). The
-latest sinks hang below six root clock nets of the transpose banks'
-gated clocks whose global route runs round the congested band east of the
-source SRAMs (233.5 um of wire for a 57 um span on the worst), because
-the tree's double-spacing rule made them need two tracks there. The fix is
-at the clock tree stage, and the chain from there runs again (below).
+The pair built on that block by the same `make signoff` ends **SIGNOFF
+OPEN ispr_pair, 27 passed** in its recorded run, open only on its `tool:`
+slack row (below); drc, lvs, ir (0.34%) and levels pass. Its flat timing
+**fails** hold at FF by 2.1 ps on paths from `aclk` to `clk` inside
+`u_axi` of `u_ispr1`: the pair's own trees to the two clock pins share no
+path, so its early and late derates add up on such a path, which reads
+8.3 ps worse than in the block alone. The final stage now keeps 12 ps of
+hold between the two clocks (`flow/final_hold.tcl`); on copies of the
+final database that takes 26 and 14 swaps and brings the pair's flat
+hold to +2.7 ps (`runs/eco.rst`, Hold of the pair's flat timing), but
+the chain from the final stage has not yet run with it.
 
-The pair was built again on the hand-off views of the signed-off block
-(`runs/pair_rebuild.rst`, The pair on the signed-off block): its recorded
-sign-off run ends **SIGNOFF OPEN ispr_pair, 27 passed**, open only on its
-`tool:` slack row (below); drc (0 markers in 149 sampled windows), lvs,
-ir (0.34%) and levels pass. Its flat timing and its timing through the
-block's views pass at SS and FF in both modes.
-
-The flow as committed now builds the clock tree without its non-default
-rule (`flow/cts.tcl`), the fix found for the clock check: the signed-off
-databases of both levels come from the flow before that change (commit
-919f7fe), and the chain with it has been taken to global routing, with
-the six detoured root clock nets at 68 to 74 um of guides instead of 201
-to 305 um, no overflow, setup +4.2 ps and hold +7.9 ps
-(`runs/eco.rst`, The chain from the tree without its rule), and a clean
-clone of the tree reached the same global route figures from synthesis;
-its detailed routing, ECO and sign-off are still to run.
+The flow as committed therefore differs from the signed-off database's
+in the final stage only.
 
 Rows marked "final" come from the block's recorded sign-off run above
-(tree of commit 919f7fe) and the project's checks of the same database, rows marked "pair rebuild" from the
-pair's recorded run on the signed-off block; the others give the first pass: the block's whole sign-off runs 3 and 4 of the
+(commit ae4b069, clean clone) and the project's checks of the same database
+in that clone's `make signoff`, rows marked "pair rebuild" from the pair
+of the earlier block (tree of commit 919f7fe, `runs/pair_rebuild.rst`)
+except where a row names the clean clone's pair;
+the others give the first pass: the block's whole sign-off runs 3 and 4 of the
 routed block of commit 294439b (`runs/signoff_first.rst`) and the pair's
 run 2 on the tree of commit 25cf0eb (`runs/pair_first.rst`). The locked
 limits set the IR split to 1.25% in the block and 0.75% in the pair and
@@ -84,19 +88,19 @@ below).
 | sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | final, `bench_candidate_cycles`, `bench_lanes` | met |
 | feeder crossing at most 2 cycles | 2 | final, `bench_feeder_cycles` | met |
 | about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000 | rebuild, `synth_cells`; `runs/lanes.rst` | measured at LANES = 2 |
-| 1.0 GHz at SS, func | setup WNS +10.0 ps (before the ECO -11.1 ps; first pass -12.6 ps) | final, slack | met |
-| hold at every corner | +2.6 ps at FF in both modes after 69 swaps to RVT (-6.1 ps before them), removal holds (first pass -15.2 ps and removal -71.2 ps) | final, slack; `runs/eco.rst` | met |
+| 1.0 GHz at SS, func | setup WNS +12.7 ps (first pass -12.6 ps) | final, slack | met |
+| hold at every corner | +2.7 ps at FF in both modes, no swap needed; removal holds (first pass -15.2 ps and removal -71.2 ps) | final, slack; `runs/eco.rst` | met |
 | scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist; the broken netlist fails on its chain | final, `make scan_shift scan_shift_bad` | met |
-| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 273.1 to 367.4 ps, skew 94.3 ps; at FF skew 84.3 ps (the chain of commit 5b9875f: 387.4 ps and 97.8 ps). The latest sinks hang below six root clock nets of the transpose banks whose global route runs round the congested band east of the source SRAMs (233.5 um of wire for a 57 um span); the latency stage took 20 delay buffers out, and the clock ECO's removal of their non-default rule left their guides and detour as they were | final, `make clock_check`; `runs/eco.rst` | open |
-| slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no data pin over its limit (worst 256.4 ps at SS; before the ECO 44 scan enable pins, worst 368 ps); register clock pins at TT 49.3 ps at most, after the leaf driver that stood 35 um from its loads was moved to them (68.0 ps before) | final, electrical and clocks | met |
-| routing on M1 to M7, clean | routing check 0 violations, 0 opens, 0 shorts after the router's repair with nothing held (the chain of commit 5b9875f: 229 corner-to-corner spacing markers); DRC deck 0 in its 66 sampled windows; lvs passes | final, routing, drc and lvs; `runs/eco.rst` | met |
-| SLVT at most 28% of cells | 7.6% of 103,791 logic cells (7,837 SLVT) | final, `make check_vt_final` | met |
-| static IR drop 1.25% in the block | 0.898% on VSS (6.29 mV), 0.421% on VDD, at 101.2 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
-| block Liberty within 10 ps of the routed block | every port arc within 9.9 ps at SS, 8.5 ps at TT and 8.7 ps at FF in func mode, 7.6, 5.9 and 5.3 ps in shift mode | final, `make views compare_views` on the final database | met |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 291.6 to 347.3 ps, skew 55.6 ps; at FF 201.9 to 245.5 ps, skew 43.7 ps; aclk at SS 320.0 to 333.5 ps (the tree with its non-default rule, tree of commit 919f7fe: 367.4 ps, skew 94.3 ps). 2.7 ps of margin, on the transpose banks | final, `make clock_check`; `runs/eco.rst` | met |
+| slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no data pin over its limit (worst 309.5 ps at SS, a scan enable pin of the transpose banks); register clock pins at TT 49.2 ps at most | final, electrical and clocks | met |
+| routing on M1 to M7, clean | routing check 0 violations, 0 of 103,802 nets open, 0 shorts; DRC deck 0 in its 66 sampled windows; lvs passes | final, routing, drc and lvs; `runs/eco.rst` | met |
+| SLVT at most 28% of cells | 7.6% of 103,174 logic cells (7,835 SLVT) | final, `make check_vt_final` | met |
+| static IR drop 1.25% in the block | 0.886% on VSS (6.2 mV), 0.421% on VDD, at 101.05 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
+| block Liberty within 10 ps of the routed block | every port arc within 8.0 ps at SS, 5.4 ps at TT and 4.2 ps at FF in func mode, 8.0, 4.7 and 3.1 ps in shift mode | final, `make views compare_views` on the final database | met |
 | pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks' pins at SS 61.2 and 61.0 ps (clk), 61.4 and 60.3 ps (aclk), within 1.0 ps of each other (first pass 63.7, 62.8 and 59.3 ps) | pair rebuild, pair flow's tree stage (`build/pair/stages/cts.log`); `runs/pair_first.rst` | met |
-| pair: flat timing at SS and FF in both modes | func SS setup +10.0 ps, hold +14.0 ps; FF hold +2.6 ps in both modes; shift SS setup +511.0 ps (first pass: -12.6 ps setup, -48.1 ps shift hold) | `make pair_flat_timing` on the pair built on the signed-off block's views (pair rebuild) | met |
+| pair: flat timing at SS and FF in both modes | clean clone's pair: func FF hold **-2.1 ps** (aclk to clk in `u_axi`), func SS setup +12.7 ps; with the committed final stage, probed on copies: FF hold +2.7 ps in both modes, func SS setup +12.7 ps, shift SS setup +515.4 ps (pair rebuild on the block of 919f7fe: FF hold +2.6 ps, SS setup +10.0 ps) | `make pair_flat_timing` in the clean clone; probes in `runs/eco.rst` | open until the chain runs with the committed final stage |
 | pair: timing through the block's views, budgets from the blocks' registers | func SS setup +73.7 ps, FF hold +29.4 ps at the worst mode; 85 of the worst block pins differ from flat timing by more than 10 ps, almost all with the views optimistic; without derates on both sides 47, the input paths' share being the derate that the models' check arcs don't carry, the shift-mode reset paths' the input slew that their arcs don't see, and the FF hold of `res_ready` and `fout_data` the outside register's reference edge (9.2 ps) and the model (about 5 ps); one path of each group read | pair rebuild, `make pair_abutment pair_abutment_compare` and a probe without derates, `runs/pair_rebuild.rst` | met; differences explained by group, not pin by pin |
-| pair: IR drop 0.75% at the bump pitch of its documents | 0.321% on VDD, 0.341% on VSS (first pass 2.47% on VDD) | pair rebuild, ir | met |
+| pair: IR drop 0.75% at the bump pitch of its documents | 0.321% on VDD, 0.341% on VSS (first pass 2.47% on VDD) | clean clone's pair, recorded run, ir | met |
 | pair: sign-off checks of its own layout | routing clean, lvs passes, DRC deck 0 markers in 149 of 744 sampled windows (on the block of commit 5b9875f: 30 M2.S.6, 56 M3.S.6 and 30 M4.S.2, each fixed in the block); SIGNOFF OPEN with slack on its `tool:` row only | pair rebuild | met; slack open (`tool:`) |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
 | coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | final, coverage | met |
@@ -118,13 +122,13 @@ something has a record there.
 
 No release has been made. Release 1.0 is to come from one `make signoff`
 on a clean checkout of its commit with `build/` empty, followed by
-`signoff run --release` on both levels. The block's signed-off database
-passes the release bars (`signoff run signoff/ispr.toml --release`: SIGNOFF
-PASS, 29 passed; `runs/eco.rst`), but it was built in stages on the build
-machine, and the whole chain takes about twelve hours of runs, longer than
-one working session, so it has to resume across sessions from the stage
-that it reached. The pair cannot pass the release bars while its `tool:`
-slack row is open.
+`signoff run --release` on both levels. The clean clone's chain of commit
+ae4b069 came close: the block passes the release bars (SIGNOFF PASS, 29
+passed), but the pair's flat timing missed hold at FF by 2.1 ps, so the
+release waits for the chain with the committed final stage (about 85
+minutes from the router's repair on). The pair cannot pass its release
+bars while its `tool:` slack row is open; it goes out as not signed off,
+with the reason, once its own checks pass.
 
 ## RTL freeze
 
@@ -165,8 +169,11 @@ check, the block's flow through global placement with placed timing in both
 modes, the floorplan check, the SLVT share, and `signoff run --early` on
 both levels.
 
-The rest of the flow runs on request, since detailed routing of the block
-takes about three hours and 42 GB:
+The rest of the flow runs on request: from synthesis to the final
+database the block takes about three hours on this machine (global
+routing 55 min from synthesis, detailed route 37 min at a peak of 17 GB,
+the ECO chain 69 min, the router's repair 24 min, final 7 min; second
+chain of `runs/eco.rst`, The chain from a clean clone):
 
 - `make gds` builds the block from synthesis to GDS, one stage at a time
   (`synth floorplan pdn scan place cts grt route eco route_fix final gds`); each
@@ -182,10 +189,12 @@ takes about three hours and 42 GB:
   the whole block with nothing held, in single steps around its markers,
   and routes anew the nets of pins without access point and of clock pins
   over 60 ps at TT, after moving such a pin's leaf driver to the centre of
-  its loads when it stands away from them; the final stage trims the SRAM feed arrays and swaps
+  its loads when it stands away from them; once the slews hold, it reads
+  the insertion at SS and moves a clock buffer that hangs at the far end
+  of a long input wire above late sinks halfway to its driver, and routes
+  its nets anew. The final stage trims the SRAM feed arrays and swaps
   cells on short hold paths to slower threshold voltages (`runs/eco.rst`).
-  The whole repair took 2 h 18 min and 46 GB on 12 threads and its clock
-  round 1 h 34 min, so nothing else large fits beside it. `make ir_estimate`
+  The router runs on 12 threads, the other stages on 4. `make ir_estimate`
   judges the grid at placement with the workload's activity of the last
   sign-off run.
 - `make views compare_views clock_check check_vt_final scan_shift
