@@ -5,7 +5,7 @@ BUILD := build
 SIGNOFF ?= signoff
 
 .PHONY: ir_estimate all model cases selftest bench bench-ispr bench-pair mutants xcheck early early-ispr early-pair units check_vt check_vt_final ci clean \
-  signoff signoff-ispr signoff-pair
+  signoff signoff-ispr signoff-pair release-ispr release-pair
 
 all: ci
 
@@ -79,7 +79,7 @@ ci: selftest bench mutants xcheck place_timing floorplan_check check_vt early
 # Every level to GDS, the sign-off command on each, and the project's own
 # scripts. Each part runs even when an earlier one fails, and the target
 # fails at the end if any did.
-SIGNOFF_PARTS := signoff-ispr check_vt_final scan_shift scan_shift_bad scan_chains_bad clock_check views compare_views signoff-pair pair_flat_timing pair_abutment handoff
+SIGNOFF_PARTS := signoff-ispr check_vt_final scan_shift scan_shift_bad scan_chains_bad clock_check views compare_views signoff-pair pair_flat_timing pair_abutment handoff release-ispr release-pair
 
 signoff:
 	@failed=""; \
@@ -94,6 +94,14 @@ signoff-ispr: gds
 
 signoff-pair: pair_gds pair_views
 	$(SIGNOFF) run signoff/ispr_pair.toml --out $(BUILD)/signoff/ispr_pair
+
+# The release bars on each level, after everything else: nothing may be open.
+# The pair's run fails while its slack row stays open (signoff/pending).
+release-ispr: gds
+	$(SIGNOFF) run signoff/ispr.toml --release --out $(BUILD)/signoff/ispr_release
+
+release-pair: pair_gds pair_views
+	$(SIGNOFF) run signoff/ispr_pair.toml --release --out $(BUILD)/signoff/ispr_pair_release
 
 clean:
 	rm -rf $(BUILD)/*
