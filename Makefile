@@ -79,7 +79,7 @@ ci: selftest bench mutants xcheck place_timing floorplan_check check_vt early
 # Every level to GDS, the sign-off command on each, and the project's own
 # scripts. Each part runs even when an earlier one fails, and the target
 # fails at the end if any did.
-SIGNOFF_PARTS := signoff-ispr check_vt_final scan_shift scan_shift_bad scan_chains_bad clock_check views compare_views signoff-pair pair_flat_timing pair_abutment handoff release-ispr release-pair
+SIGNOFF_PARTS := xcheck floorplan_check signoff-ispr check_vt_final scan_shift scan_shift_bad scan_chains_bad clock_check views compare_views signoff-pair pair_flat_timing pair_abutment handoff release-ispr release-pair
 
 signoff:
 	@failed=""; \
