@@ -147,9 +147,8 @@ arrivals and their spread, from the pin to the register clock pins:
      - 213.7 to 222.7
      - 9.0
 
-These are the figures of the last ``make clock_check`` run, on the block's
-signed-off final database (commit ae4b069, built by ``make signoff`` in a
-clean clone; ``runs/eco.rst``, The chain from a clean clone), in
+These are the figures of the ``make clock_check`` run of release 1.0
+(commit 3906746, ``runs/release.rst``), in
 ``build/views/clock_check/*.log``. Functional and shift mode read the
 same. They meet the block's own targets of 350 ps and 80 ps, with 2.7 ps
 to spare at SS on the transpose bank registers. They change with every
@@ -288,7 +287,7 @@ The grid setting behind them is a width of 1.6 um, a pitch of 10.8 um and an
 offset of 2.0 um (``strap_m8`` in ``flow/settings.tcl``).
 
 Each block draws 101.05 mW at the workload's activity at TT, about 144 mA
-on each rail (the block's recorded sign-off run of commit ae4b069,
+on each rail (the sign-off run of release 1.0, commit 3906746,
 ``runs/signoff.csv``), so the row draws about 404 mW. Of each
 block's figure, 54.3 mW is in the seven SRAM macros. Their
 views are typical only, and sign-off adds an estimate of 3 mW to each. The
@@ -379,8 +378,7 @@ arc has the insertion delay to the capturing register taken out. The parent
 adds its own latency up to the block's pins, and the delay of whatever
 drives them. The clock pins also carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs with the range of that insertion delay (rising
-edge; the functional models of the signed-off database, commit
-ae4b069):
+edge; the functional models of release 1.0, commit 3906746):
 
 .. list-table::
    :header-rows: 1
@@ -517,14 +515,13 @@ wrapper through which ``flow/views.tcl`` reads a mode for the models.
 Open items
 ----------
 
-The block is signed off: its recorded sign-off run of commit ae4b069,
-on the final database that ``make signoff`` built in a clean clone, ends
-SIGNOFF PASS, and so does its run with the release bars (``runs/eco.rst``,
-The chain from a clean clone). The pair built on it
-ends SIGNOFF OPEN, open only on the row that the sign-off command can't
-serve, and its flat timing misses hold at FF by 2.1 ps between the two
-clocks inside ``u_axi`` (item below). The items below bear on integration, each with the run
-that gave its figure. ``signoff/pending`` holds every open sign-off item.
+Release 1.0 (commit 3906746, ``runs/release.rst``): the block is signed
+off, its sign-off run and its run with the release bars ending SIGNOFF
+PASS. The pair built on it ends SIGNOFF OPEN, open only on the row that
+the sign-off command can't serve, and is therefore not signed off; its
+flat timing and its timing through the models pass at SS and FF in both
+modes. The items below bear on integration, each with the run that gave
+its figure. ``signoff/pending`` holds every open sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -536,37 +533,40 @@ that gave its figure. ``signoff/pending`` holds every open sign-off item.
    * - hold between ``aclk`` and ``clk`` inside the block, in a parent
      - the parent's trees to the two clock pins share no path, so its
        derates add up on the block's paths between the clocks: in the
-       pair, 8.3 ps worse than alone, hold -2.1 ps at FF. The final stage
-       now keeps 12 ps there (+2.7 ps flat in probes); a chip tree whose
-       clk and aclk branches run apart for more than the pair's (about
-       40 ps at FF) needs that much more
-     - ``make pair_flat_timing`` in the clean clone; ``runs/eco.rst``,
-       Hold of the pair's flat timing
-     - none (the project's own check); the chain with the committed final
-       stage is still to run
+       pair, about 8 ps worse than alone (hold -2.1 ps at FF before the
+       final stage kept 12 ps there, +2.7 ps in the release). A chip tree
+       whose ``clk`` and ``aclk`` branches run apart for more than the
+       pair's (about 40 ps at FF) eats into those 12 ps: time these paths
+       flat at the chip
+     - ``make pair_flat_timing`` of the release; ``runs/eco.rst``, Hold of
+       the pair's flat timing
+     - none (the project's own check passes)
    * - the pair's port budgets in sign-off
      - sign-off counts them from the clock edge at the pair's ports, while
-       the models' arcs include about 310 ps of the blocks' insertion at
-       SS, so port paths read up to that much short there. Flat timing
-       (func SS setup +10.0 ps, FF hold +2.6 ps) and timing through the
-       models with the budgets counted from the blocks' registers (func SS
-       setup +73.7 ps, FF hold +29.4 ps) pass
-     - pair on the signed-off block
+       the models' arcs include the blocks' insertion (about 325 ps at SS
+       behind the pins, and the pair's tree about 60 ps ahead of them), so
+       port paths read up to that much short there. Flat timing (func SS
+       setup +12.7 ps, FF hold +2.7 ps) and timing through the models with
+       the budgets counted from the blocks' registers (func SS setup
+       +95.2 ps, FF hold +25.6 ps) pass
+     - release
      - ``ispr_pair:slack`` (``tool:``)
    * - timing through the models against flat timing
-     - 85 block pins differ by more than 10 ps, almost all with the models
-       optimistic (up to 37 ps on input setup at SS, 31 ps on input hold):
-       the parent's derate does not reach the models' check arcs, their
-       pin-to-pin arcs take an ideal input edge, and the run's reference
-       edge sits 9 ps from flat timing's at FF (``runs/pair_rebuild.rst``;
-       one path of each group read). Close the chip's port paths flat, or
-       keep that much margin on them
-     - ``make pair_abutment_compare`` on the pair above
+     - on the worst ten block pins of each check, 83 rows differ by more
+       than 10 ps, the models optimistic by up to 42 ps (input setup at
+       SS) and 29 ps (input hold); without derates on either side, 28
+       rows and up to 26.7 ps. The parent's derate does not reach the
+       models' check arcs; the models' clock-tree arcs start from an ideal
+       edge and read the insertion about 23 ps short of a register near
+       the mean behind the pair's clock buffer; the reset ports' arcs take
+       an ideal input edge (``runs/abutment.rst``, On the release's
+       databases, pin by pin; one path of each group read). Close the
+       chip's port paths flat, or keep that much margin on them
+     - ``make pair_abutment_compare`` of the release, and a probe without
+       derates
      - none
-   * - release
-     - not made: ``make signoff`` from a clean clone (commit ae4b069)
-       built both levels and the block passes the release bars (SIGNOFF
-       PASS, 29 passed), but the pair's flat timing failed as above; the
-       release waits for the chain with the committed final stage
-     - ``runs/eco.rst``
+   * - clock check margin
+     - ``clk`` at SS reaches 347.3 ps against 350 ps on the transpose
+       banks' registers (2.7 ps)
+     - ``make clock_check`` of the release
      - none

@@ -347,3 +347,75 @@ Not checked
 - The run on the rebuilt block and pair, and on hand-off views written by
   the new ``make views``.
 - TT, which the pair's timing does not use.
+
+On the release's databases, pin by pin
+--------------------------------------
+
+``make pair_abutment_compare`` on the pair and block of the chain with
+the committed final stage (``runs/eco.rst``, The chain with the committed
+final stage; the same databases as the release run of
+``runs/release.rst``) lists the worst ten block pins of each check, 83
+rows differing by more than 10 ps. A probe then ran both sides again
+without derates (``FLAT_NO_DERATE=1`` and ``ABUTMENT_NO_DERATE=1``, by hand
+into ``build/pair/probe_noderate``, compared with
+``scripts/compare_abutment.tcl``): 28 rows still differ by more than 10 ps.
+Both tables are in ``runs/excerpts/abutment_compare_release.txt``. One
+path of each group below was read in both runs without derates, func SS
+(``report_checks -through`` the pin with the clock expanded, in copies of
+the two scripts with the report added; nothing committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (worst ten of its check)
+     - flat minus views, with derates / without (ps)
+     - cause
+   * - input hold, every mode and corner (``fin_data``, ``res_ready``,
+       ``s_axi_araddr``)
+     - -17.4 to -29.0 / -0.7 to +0.1 at SS, -3.8 to -4.2 at FF, -7.3 and
+       -7.4 on ``s_axi_araddr`` at SS
+     - the pair's derate, which reaches the block's cells in flat timing
+       but not the models' hold arcs; the rest is under 10 ps
+   * - input setup at FF (``fin_data``, ``fin_valid``, ``res_ready``,
+       ``fout_ready``)
+     - -17.4 to -21.7 / -5.1 to -5.6
+     - the derate, as above
+   * - input setup at SS (``fin_data``, ``fin_valid``, ``res_ready``,
+       ``fout_ready``)
+     - -34.8 to -42.1 / -14.9 to -16.5
+     - the derate, and the reference edge: read on ``u_ispr0/fin_data[40]``,
+       the run through the models puts the outside register at the clock
+       pin (60.4 ps) plus the middle of the models' clock-tree range
+       (301.1 ps), flat timing at the register nearest the mean arrival,
+       324.5 ps behind the pin, so the data leaves 23.4 ps later flat;
+       the model's setup arc (-77.2 ps) is 6.9 ps more pessimistic than
+       flat timing's path into ``u_feeder.incoming[40]`` (180.9 ps of data
+       path and 42.8 ps of setup against 307.8 ps of clock): -16.5 ps
+   * - output setup at SS, func (``res_valid``, ``fout_valid``,
+       ``fin_ready``)
+     - +10.0 to +12.4 / +9.5 to +11.8
+     - the same reference edge on the capture side (23.4 ps later flat,
+       so better), less the model's clock-to-output: read on
+       ``u_ispr0/res_valid``, 580.3 ps from the clock pin in the model,
+       about 589 ps flat, where the pin sees the pair's clock with
+       95.6 ps of slew and the model an ideal edge, and 5.5 ps more in
+       the pair's output buffer behind the slower edge: +9.5 ps
+   * - output setup in shift mode (``res_valid``, ``fout_valid``,
+       ``fin_ready``, the AXI ready outputs, from ``rst_n`` and
+       ``aresetn``)
+     - -11.5 to -26.7 / -10.9 to -25.4
+     - paths from the reset ports through a block: the model's tables are
+       indexed by output load alone and take an ideal edge at the reset
+       pin, which the pair's input buffer drives for both blocks (read on
+       the earlier databases, ``runs/pair_rebuild.rst``; not read again)
+
+The models' clock-tree arcs are written from an ideal edge at the clock
+pin (the views' SDC drives no clock port, so that no arc counts the
+driving cell twice), and read the blocks' insertion about 23 ps shorter
+than a register near the mean sees behind the pair's clock buffer. The
+clock check's mean register arrival (SS 325.8 ps for ``clk``, behind a
+``BUFx2``) is the figure that a chip tree balances to (*Integration
+notes*, Clock latency and derates), not the middle of the models' range.
+The run through the models stays optimistic on port paths by up to
+42 ps with derates and 26 ps without; flat timing, which passes, stays
+the stand-in for the pair's port paths.

@@ -252,6 +252,24 @@ placement, global-route or extracted parasitics as the stage has them.
      - detailed route 17 min, 2 violations left to the ECO; router's repair 2 then 100 markers, 0 after one step each; sign-off routing 0; drc deck 0 in 66 sampled windows
      - 15,573 um2 of cells; IR 0.886%; 101.05 mW; TT clock pins 49.2 ps; clock check passes (SS 291.6 to 347.3 ps, skew 55.6 ps; FF skew 43.7 ps); views within 8.0 ps
      - eco.rst
+   * - clean clone, final stage with 12 ps between the clocks (commits aa24908 to b7fbd0b): ``make final``, then ``make signoff`` from the final database, with the release bars
+     - final database and the pair; SIGNOFF PASS ispr, 28 passed (lock not applicable there); pair SIGNOFF OPEN, open: slack on its tool: row; the pair's release run fails on it
+     - +12.7 / 0 (sign-off, extracted)
+     - +556.6 (sign-off SS)
+     - +2.7 / +2.7 (sign-off FF), 26 / 14 swaps; pair flat FF +2.7 / +2.7
+     - none
+     - sign-off routing 0; drc deck 0 in 66 sampled windows
+     - as the row above; pair flat timing and abutment pass; 83 of the compared pins differ from flat timing by more than 10 ps (28 without derates), traced by group
+     - eco.rst, abutment.rst
+   * - release 1.0 (commit 3906746): a clean clone with an empty build folder, one ``make signoff`` from synthesis through every sign-off run, check, the hand-off and the release bars
+     - both levels to GDS; SIGNOFF PASS ispr, 29 passed (and with the release bars); pair SIGNOFF OPEN ispr_pair, open: slack on its tool: row, so its release run fails
+     - +12.7 / 0 (sign-off, extracted)
+     - +556.6 (sign-off SS)
+     - +2.7 / +2.7 (sign-off FF); pair flat FF +2.7 / +2.7
+     - none
+     - sign-off routing 0; drc deck 0 in 66 sampled windows; every stage's log equal to the clean clone's chain, the final netlist byte for byte
+     - 15,573 um2 of cells; IR 0.886%; 101.05 mW; clock check passes (SS 291.6 to 347.3 ps); views within 8.0 ps; pair flat and abutment pass
+     - release.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

@@ -15,28 +15,33 @@ row, chained by a 96-bit feeder bus that crosses each instance in two cycles.
 Left, the block's signed-off final database, 143.6 x 215.5 um; right,
 the pair, two blocks abutted with no channel in a 304.5 x 232.7 um die,
 whose margin holds the port buffers. Both pictures come from the
-databases of the recorded sign-off runs of the tree of commit 919f7fe and
-its record (`runs/eco.rst`, `runs/pair_rebuild.rst`), drawn by
+databases of release 1.0 (commit 3906746, `runs/release.rst`), drawn by
 `scripts/layout_picture.py`.
 
 ## State
 
-The block is signed off from a clean checkout: a clone of the repository
-with a build folder of its own ran `make signoff` from synthesis
-(`runs/eco.rst`, The chain from a clean clone), and on its final database
-`signoff run signoff/ispr.toml --record` (commit ae4b069, recorded in
-`runs/signoff.csv`) ends **SIGNOFF PASS ispr, 28 passed**, and the run
-with the release bars (`--release`) ends **SIGNOFF PASS ispr, 29
-passed**. The project's own checks of that database pass, the clock
-check among them (clk at SS 291.6 to 347.3 ps, skew 55.6 ps).
+**Release 1.0** is commit 3906746. A clean clone of it, with an empty
+build folder, ran one `make signoff` from synthesis to GDS, through
+every sign-off run and check, the hand-off and the release bars
+(`runs/release.rst`):
 
-The clean clone's chain ran over two sessions, since no session is long
-enough for all of it: `make grt` from synthesis at commit 37cbb6d, then
-`make route` and `make signoff` after pulling to commit b59db14 and
-ae4b069; the commits between change no input of the stages already built
-(each stage reruns when the content of its inputs changes, and none
-did), and the last one changed only the router's repair stage, which
-`make signoff` ran again with everything after it.
+- the block is **signed off**: `signoff run signoff/ispr.toml` ends
+  **SIGNOFF PASS ispr, 29 passed**, and so does its run with the
+  release bars (`--release`);
+- the pair is **not signed off**: its run ends **SIGNOFF OPEN ispr_pair,
+  28 passed**, open only on its `tool:` slack row, and its run with the
+  release bars therefore fails on that row. The row is open because the
+  sign-off command can't serve the design: the pair has no register of
+  its own, so the command counts its port budgets from the clock edge at
+  the pair's ports, while the blocks' registers see that edge about
+  385 ps later at SS. The pair's flat timing (both levels flat, budgets
+  from the registers) passes at SS and FF in both modes, and so does its
+  timing through the block's views;
+- the project's own checks all pass: the four-state check, the floorplan
+  check, scan shift through all eight chains (and the two bad inputs
+  fail), the clock check, the SLVT share, the view comparison at SS, TT
+  and FF in both modes, the pair's flat timing and abutment run, and the
+  hand-off's manifest.
 
 How it got there: the block was rebuilt from synthesis with a fix at the
 cause of each miss of the first pass (`runs/rebuild.rst`) and taken
@@ -45,90 +50,88 @@ at TT, a latency stage that takes delay buffers out of late clock
 branches, repair of the shift and the functional mode on extracted
 values, each routed with every kept wire held as special wiring, and then
 the router's own repair of the whole block with nothing held
-(`flow/route_fix.tcl`). That chain was first signed off on a database
-built in stages on the build machine (tree of commit 919f7fe), but failed
-the project's clock check (367.4 ps, skew 94.3 ps): the tree's
-double-spacing rule had sent six root clock nets of the transpose banks
-round the congested band east of the source SRAMs. The tree is now built
-without the rule, which also took the detailed route from 3 h 19 min and
-43 GB to 17 minutes and 17 GB; the router's repair stage got a round that
-moves a clock buffer hanging at the far end of a long input wire halfway
-to its driver (u_recon's delay line from 350.1 to under 345.6 ps).
+(`flow/route_fix.tcl`). The tree is built without the tree builder's
+double-spacing rule, which had sent six root clock nets round the
+congested band east of the source SRAMs (367.4 ps of insertion) and kept
+the detailed route at 3 h 19 min and 43 GB (now 17 minutes and 17 GB).
+The router's repair stage moves a clock buffer that hangs at the far end
+of a long input wire halfway to its driver, and the final stage keeps
+12 ps of hold between `clk` and `aclk`, since a parent's trees to the two
+clock pins share no path and its derates then add up there (the pair's
+flat hold missed by 2.1 ps before; `runs/eco.rst`).
 
-The pair built on that block by the same `make signoff` ends **SIGNOFF
-OPEN ispr_pair, 27 passed** in its recorded run, open only on its `tool:`
-slack row (below); drc, lvs, ir (0.34%) and levels pass. Its flat timing
-**fails** hold at FF by 2.1 ps on paths from `aclk` to `clk` inside
-`u_axi` of `u_ispr1`: the pair's own trees to the two clock pins share no
-path, so its early and late derates add up on such a path, which reads
-8.3 ps worse than in the block alone. The final stage now keeps 12 ps of
-hold between the two clocks (`flow/final_hold.tcl`); on copies of the
-final database that takes 26 and 14 swaps and brings the pair's flat
-hold to +2.7 ps (`runs/eco.rst`, Hold of the pair's flat timing), but
-the chain from the final stage has not yet run with it.
-
-The flow as committed therefore differs from the signed-off database's
-in the final stage only.
-
-Rows marked "final" come from the block's recorded sign-off run above
-(commit ae4b069, clean clone) and the project's checks of the same database
-in that clone's `make signoff`, rows marked "pair rebuild" from the pair
-of the earlier block (tree of commit 919f7fe, `runs/pair_rebuild.rst`)
-except where a row names the clean clone's pair;
-the others give the first pass: the block's whole sign-off runs 3 and 4 of the
-routed block of commit 294439b (`runs/signoff_first.rst`) and the pair's
-run 2 on the tree of commit 25cf0eb (`runs/pair_first.rst`). The locked
-limits set the IR split to 1.25% in the block and 0.75% in the pair and
-fix the outline at 143.586 x 215.46 um. The RTL is frozen (see RTL freeze
-below).
+Rows marked "release" come from the release run (commit 3906746,
+`runs/release.rst`): the block's and the pair's sign-off runs and the
+project's checks of the same databases. Rows marked "first pass" give the
+block's whole sign-off runs 3 and 4 of the routed block of commit 294439b
+(`runs/signoff_first.rst`) and the pair's run 2 on the tree of commit
+25cf0eb (`runs/pair_first.rst`). The locked limits set the IR split to
+1.25% in the block and 0.75% in the pair and fix the outline at
+143.586 x 215.46 um. The RTL is frozen (see RTL freeze below).
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
-| bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | final, bench and gatesim (24 of 24) | met |
-| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | final, `bench_candidate_cycles`, `bench_lanes` | met |
-| feeder crossing at most 2 cycles | 2 | final, `bench_feeder_cycles` | met |
-| about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000 | rebuild, `synth_cells`; `runs/lanes.rst` | measured at LANES = 2 |
-| 1.0 GHz at SS, func | setup WNS +12.7 ps (first pass -12.6 ps) | final, slack | met |
-| hold at every corner | +2.7 ps at FF in both modes, no swap needed; removal holds (first pass -15.2 ps and removal -71.2 ps) | final, slack; `runs/eco.rst` | met |
-| scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist; the broken netlist fails on its chain | final, `make scan_shift scan_shift_bad` | met |
-| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 291.6 to 347.3 ps, skew 55.6 ps; at FF 201.9 to 245.5 ps, skew 43.7 ps; aclk at SS 320.0 to 333.5 ps (the tree with its non-default rule, tree of commit 919f7fe: 367.4 ps, skew 94.3 ps). 2.7 ps of margin, on the transpose banks | final, `make clock_check`; `runs/eco.rst` | met |
-| slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no data pin over its limit (worst 309.5 ps at SS, a scan enable pin of the transpose banks); register clock pins at TT 49.2 ps at most | final, electrical and clocks | met |
-| routing on M1 to M7, clean | routing check 0 violations, 0 of 103,802 nets open, 0 shorts; DRC deck 0 in its 66 sampled windows; lvs passes | final, routing, drc and lvs; `runs/eco.rst` | met |
-| SLVT at most 28% of cells | 7.6% of 103,174 logic cells (7,835 SLVT) | final, `make check_vt_final` | met |
-| static IR drop 1.25% in the block | 0.886% on VSS (6.2 mV), 0.421% on VDD, at 101.05 mW (first pass 3.82% and 2.37%) | final, ir and power; `runs/grid.rst` | met |
-| block Liberty within 10 ps of the routed block | every port arc within 8.0 ps at SS, 5.4 ps at TT and 4.2 ps at FF in func mode, 8.0, 4.7 and 3.1 ps in shift mode | final, `make views compare_views` on the final database | met |
-| pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks' pins at SS 61.2 and 61.0 ps (clk), 61.4 and 60.3 ps (aclk), within 1.0 ps of each other (first pass 63.7, 62.8 and 59.3 ps) | pair rebuild, pair flow's tree stage (`build/pair/stages/cts.log`); `runs/pair_first.rst` | met |
-| pair: flat timing at SS and FF in both modes | clean clone's pair: func FF hold **-2.1 ps** (aclk to clk in `u_axi`), func SS setup +12.7 ps; with the committed final stage, probed on copies: FF hold +2.7 ps in both modes, func SS setup +12.7 ps, shift SS setup +515.4 ps (pair rebuild on the block of 919f7fe: FF hold +2.6 ps, SS setup +10.0 ps) | `make pair_flat_timing` in the clean clone; probes in `runs/eco.rst` | open until the chain runs with the committed final stage |
-| pair: timing through the block's views, budgets from the blocks' registers | func SS setup +73.7 ps, FF hold +29.4 ps at the worst mode; 85 of the worst block pins differ from flat timing by more than 10 ps, almost all with the views optimistic; without derates on both sides 47, the input paths' share being the derate that the models' check arcs don't carry, the shift-mode reset paths' the input slew that their arcs don't see, and the FF hold of `res_ready` and `fout_data` the outside register's reference edge (9.2 ps) and the model (about 5 ps); one path of each group read | pair rebuild, `make pair_abutment pair_abutment_compare` and a probe without derates, `runs/pair_rebuild.rst` | met; differences explained by group, not pin by pin |
-| pair: IR drop 0.75% at the bump pitch of its documents | 0.321% on VDD, 0.341% on VSS (first pass 2.47% on VDD) | clean clone's pair, recorded run, ir | met |
-| pair: sign-off checks of its own layout | routing clean, lvs passes, DRC deck 0 markers in 149 of 744 sampled windows (on the block of commit 5b9875f: 30 M2.S.6, 56 M3.S.6 and 30 M4.S.2, each fixed in the block); SIGNOFF OPEN with slack on its `tool:` row only | pair rebuild | met; slack open (`tool:`) |
+| bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | release, bench and gatesim (24 of 24) | met |
+| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | release, `bench_candidate_cycles`, `bench_lanes` | met |
+| feeder crossing at most 2 cycles | 2 | release, `bench_feeder_cycles` | met |
+| about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000; 103,174 placed cells after the clock tree and repair | release, `synth_cells`, `placed_cells`; `runs/lanes.rst` | measured at LANES = 2; the estimate is not met |
+| 1.0 GHz at SS, func | setup WNS +12.7 ps (first pass -12.6 ps) | release, slack | met |
+| hold at every corner | +2.7 ps at FF in both modes; paths between `clk` and `aclk` kept at 12 ps or more (26 and 14 threshold-voltage swaps in the final stage); removal holds (first pass -15.2 ps and removal -71.2 ps) | release, slack; `runs/eco.rst` | met |
+| scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist; the broken netlist fails on its chain | release, `make scan_shift scan_shift_bad scan_chains_bad` | met |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 291.6 to 347.3 ps, skew 55.6 ps; at FF 201.9 to 245.5 ps, skew 43.7 ps; aclk at SS 320.0 to 333.5 ps, at FF 213.7 to 222.7 ps (the tree with its non-default rule, tree of commit 919f7fe: 367.4 ps, skew 94.3 ps). 2.7 ps of margin, on the transpose banks | release, `make clock_check`; `runs/eco.rst` | met |
+| slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no data pin over its limit (worst 309.5 ps at SS, a scan enable pin of the transpose banks); register clock pins at TT 49.2 ps at most | release, electrical and clocks | met |
+| routing on M1 to M7, clean | routing check 0 violations, 0 shorts; DRC deck 0 markers in its 66 sampled windows; lvs passes | release, routing, drc and lvs | met |
+| SLVT at most 28% of cells | 7.6% of 103,174 logic cells (7,835 SLVT) | release, `make check_vt_final` | met |
+| static IR drop 1.25% in the block | 0.886% on VSS (6.2 mV), 0.421% on VDD, at 101.05 mW (first pass 3.82% and 2.37%) | release, ir and power; `runs/grid.rst` | met |
+| block Liberty within 10 ps of the routed block | every port arc within 8.0 ps at SS, 5.4 ps at TT and 4.2 ps at FF in func mode, 8.0, 4.7 and 3.1 ps in shift mode | release, `make views compare_views` | met |
+| pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks' pins at SS 61.2 and 61.0 ps (clk), 61.2 and 60.1 ps (aclk), within 1.0 ps of each other (first pass 63.7, 62.8 and 59.3 ps) | release, pair flow's tree stage (`build/pair/stages/cts.log`); `runs/pair_first.rst` | met |
+| pair: flat timing at SS and FF in both modes | func SS setup +12.7 ps, hold +20.2 ps; func FF hold +2.7 ps; shift SS setup +515.4 ps; shift FF hold +2.7 ps (before the final stage kept 12 ps between the clocks: func FF hold -2.1 ps, `runs/eco.rst`) | release, `make pair_flat_timing` | met |
+| pair: timing through the block's views, budgets from the blocks' registers | func SS setup +95.2 ps, hold +62.1 ps; FF hold +25.6 ps in both modes; shift SS setup +542.1 ps. Against flat timing on the worst ten block pins of each check, 83 rows differ by more than 10 ps, the views optimistic by up to 42 ps (input setup at SS); without derates 28 rows, up to 26.7 ps; each group traced to its cause, one path of each read | release, `make pair_abutment pair_abutment_compare` and a probe without derates, `runs/abutment.rst` (On the release's databases, pin by pin) | met; the views are optimistic on port paths (open item) |
+| pair: IR drop 0.75% at the bump pitch of its documents | 0.321% on VDD, 0.341% on VSS (first pass 2.47% on VDD) | release, ir | met |
+| pair: sign-off checks of its own layout | routing clean, lvs passes, DRC deck 0 markers; SIGNOFF OPEN with slack on its `tool:` row only, so the release bars fail | release | met; slack open (`tool:`), not signed off |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
-| coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | final, coverage | met |
+| coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | release, coverage | met |
 
 What the sign-off command does not measure is covered by the project's own
-checks: the scan shift simulation, the clock tree check, the SLVT share, the
-view comparison, the pair's flat timing and its timing through the views
-(each seen to fail once on a bad input; `runs/flow_checks.rst`). One item is
-open because the sign-off command can't serve the design: the pair has no
-register of its own, so its slack check counts the port budgets from the
-clock edge at the pair's ports, while the blocks' registers see that edge
-about 370 ps later at SS, and port paths miss by up to that much (`tool:`
-row `ispr_pair:slack`, tried again with signoff 1.6d on the pair built on the signed-off block).
-The pair's flat timing stands in for it, and passes (table above). Open items with their figures are in
-`signoff/pending`, every run is in `runs/runs.rst`, and each run that decided
-something has a record there.
+checks: the four-state check, the floorplan check, the scan shift
+simulation, the clock tree check, the SLVT share, the view comparison, the
+pair's flat timing and its timing through the views, and the hand-off's
+manifest (each seen to fail once on a bad input; `runs/flow_checks.rst`).
+One item is open because the sign-off command can't serve the design: the
+pair has no register of its own, so its slack check counts the port
+budgets from the clock edge at the pair's ports, while the blocks'
+registers see that edge about 385 ps later at SS, and port paths miss by
+up to that much (`tool:` row `ispr_pair:slack`, tried again with signoff
+1.6d in the release run). The pair's flat timing stands in for it, and
+passes (table above). Open items with their figures are in
+`signoff/pending` and in *Integration notes* (Open items), every run is in
+`runs/runs.rst`, and each run that decided something has a record there.
 
 ## Release
 
-No release has been made. Release 1.0 is to come from one `make signoff`
-on a clean checkout of its commit with `build/` empty, followed by
-`signoff run --release` on both levels. The clean clone's chain of commit
-ae4b069 came close: the block passes the release bars (SIGNOFF PASS, 29
-passed), but the pair's flat timing missed hold at FF by 2.1 ps, so the
-release waits for the chain with the committed final stage (about 85
-minutes from the router's repair on). The pair cannot pass its release
-bars while its `tool:` slack row is open; it goes out as not signed off,
-with the reason, once its own checks pass.
+**Release 1.0**, commit 3906746 (`runs/release.rst`). From a clean clone
+of that commit with an empty `build/`, one `make signoff` built both
+levels to GDS with the ECO stage, ran `signoff run` on both, the
+project's own checks, the view comparison, the pair's flat timing and
+abutment run and `make handoff`, and then `signoff run --release` on each
+level. The commits after it change records and documents only.
+
+It contains the hand-off that `make handoff` writes into
+`build/handoff/` (none of it committed): the filled GDS, the LEF, the
+Liberty models at SS, TT and FF with their early views, SPEF at SS and FF,
+the final netlist with and without physical cells, the SDC of both modes
+and the pin order, listed with their sha256 in `MANIFEST`.
+
+- The block (`ispr`) is signed off: SIGNOFF PASS, also with the release
+  bars.
+- The pair (`ispr_pair`) is **not signed off**: SIGNOFF OPEN on its
+  `tool:` slack row, and so SIGNOFF FAIL with the release bars, where
+  nothing may be open. It goes out because the row is the sign-off
+  command's and its stand-ins pass (flat timing at SS and FF in both
+  modes, timing through the views).
+- Open: that row; the views read port paths up to 42 ps more optimistic
+  than flat timing (`runs/abutment.rst`); the cell count, about twice the
+  estimate; 2.7 ps of margin on the clock check at SS.
 
 ## RTL freeze
 
@@ -211,8 +214,12 @@ chain of `runs/eco.rst`, The chain from a clean clone):
   make target that wrote it and its source, with the commit and a flag
   when the tree had uncommitted changes. It fails when a file is missing.
   How to place, connect and time four instances is in `doc/integration.rst`.
-- `make signoff` runs all of the above that follows the block's GDS, with
-  `signoff run` on both levels, and lists every part that failed.
+- `make signoff` runs the four-state check, the floorplan check and all
+  of the above that follows the block's GDS, with `signoff run` on both
+  levels, then `signoff run --release` on each level, and lists every
+  part that failed (the pair's release run fails while its `tool:` row is
+  open). From an empty `build/` it takes about five hours on this
+  machine (`runs/release.rst`).
 - `make units` (unit benches), `make mutants`, `make cases`.
 
 Run one make at a time on the flow: the stage stamps are safe side by side,
