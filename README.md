@@ -173,10 +173,10 @@ modes, the floorplan check, the SLVT share, and `signoff run --early` on
 both levels.
 
 The rest of the flow runs on request: from synthesis to the final
-database the block takes about three hours on this machine (global
-routing 55 min from synthesis, detailed route 37 min at a peak of 17 GB,
-the ECO chain 69 min, the router's repair 24 min, final 7 min; second
-chain of `runs/eco.rst`, The chain from a clean clone):
+database the block takes about three hours on this machine (release
+run, `runs/release.rst`: global routing 62 min from an empty build
+folder, detailed route 23 min at a peak of 17 GB, the ECO stage 58 min,
+the router's repair 28 min, final and GDS 12 min):
 
 - `make gds` builds the block from synthesis to GDS, one stage at a time
   (`synth floorplan pdn scan place cts grt route eco route_fix final gds`); each
@@ -218,8 +218,8 @@ chain of `runs/eco.rst`, The chain from a clean clone):
   of the above that follows the block's GDS, with `signoff run` on both
   levels, then `signoff run --release` on each level, and lists every
   part that failed (the pair's release run fails while its `tool:` row is
-  open). From an empty `build/` it takes about five hours on this
-  machine (`runs/release.rst`).
+  open). From an empty `build/` it took 4 h 41 min on this machine in the
+  release run (`runs/release.rst`).
 - `make units` (unit benches), `make mutants`, `make cases`.
 
 Run one make at a time on the flow: the stage stamps are safe side by side,
