@@ -53,7 +53,8 @@ the router's own repair of the whole block with nothing held
 (`flow/route_fix.tcl`). The tree is built without the tree builder's
 double-spacing rule, which had sent six root clock nets round the
 congested band east of the source SRAMs (367.4 ps of insertion) and kept
-the detailed route at 3 h 19 min and 43 GB (now 17 minutes and 17 GB).
+the detailed route at 3 h 19 min and 43 GB (now about 20 minutes and
+17 GB).
 The router's repair stage moves a clock buffer that hangs at the far end
 of a long input wire halfway to its driver, and the final stage keeps
 12 ps of hold between `clk` and `aclk`, since a parent's trees to the two
@@ -62,7 +63,7 @@ flat hold missed by 2.1 ps before; `runs/eco.rst`).
 
 Rows marked "release" come from the release run (commit 3906746,
 `runs/release.rst`): the block's and the pair's sign-off runs and the
-project's checks of the same databases. Rows marked "first pass" give the
+project's checks of the same databases. Figures marked "first pass" give the
 block's whole sign-off runs 3 and 4 of the routed block of commit 294439b
 (`runs/signoff_first.rst`) and the pair's run 2 on the tree of commit
 25cf0eb (`runs/pair_first.rst`). The locked limits set the IR split to
