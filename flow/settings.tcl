@@ -16,7 +16,12 @@ set_thread_count $threads
 # floorplan
 set utilization 0.56
 set aspect_ratio 1.5
-set die_size {width 143.586 height 215.46}
+# The outline is fixed. Its width of 143.424 um is a whole number of sites
+# (2,656 of 0.054 um) and of the track pitches of every vertical signal
+# layer (M1 and M3 0.036, M5 0.048, M7 0.064 um), and its height a whole
+# number of rows (798 of 0.27 um), so that every copy of the block in a row
+# of them lands on the same site and track grid.
+set die_size {width 143.424 height 215.46}
 set site asap7sc7p5t
 set core_margin_x 1.08
 set core_margin_y 1.62

@@ -10,6 +10,7 @@ set target_top_layer M7
 set target_supply_layer M8
 set target_stack 85.0
 set target_die_area 30938
+set target_vertical_layers {M1 M3 M5 M7}
 set target_sides {fin_ west fout_ east res_ south}
 set target_orientation {u_src MY u_dly_src MY u_dly_pred MY u_ref R0}
 
@@ -60,6 +61,50 @@ verdict [expr {abs($die_aspect - $target_aspect) <= 0.01 * $target_aspect}] die/
 verdict [expr {abs($core_aspect - $target_aspect) <= 0.01 * $target_aspect}] core/aspect [format "%.4f" $core_aspect]
 set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
 verdict [expr {$die_area <= $target_die_area}] die/area [format "%.1f um2, at most %d" $die_area $target_die_area]
+
+# Grid: copies of the block abut in a row, so the width must be a whole
+# number of placement sites and of the track pitch of every vertical signal
+# layer, and the height a whole number of rows; then every copy lands on the
+# same site and track grid. The site and row come from the database's rows,
+# the pitches from its track grids.
+proc whole_multiple {length pitch} {
+  global dbu
+  set units [expr {round($length * $dbu)}]
+  set step [expr {round($pitch * $dbu)}]
+  return [expr {$step > 0 && $units % $step == 0}]
+}
+set die_width_um [expr {$die_x1 - $die_x0}]
+set die_height_um [expr {$die_y1 - $die_y0}]
+set first_row [lindex [$block getRows] 0]
+if {$first_row eq ""} {
+  verdict 0 grid/site "the database has no row"
+} else {
+  set row_site [$first_row getSite]
+  set site_um [um [$row_site getWidth]]
+  set row_um [um [$row_site getHeight]]
+  verdict [whole_multiple $die_width_um $site_um] grid/site_width \
+    [format "width %.3f um is %.3f sites of %.3f um" $die_width_um [expr {$die_width_um / $site_um}] $site_um]
+  verdict [whole_multiple $die_height_um $row_um] grid/row_height \
+    [format "height %.3f um is %.3f rows of %.3f um" $die_height_um [expr {$die_height_um / $row_um}] $row_um]
+}
+foreach layer_name $target_vertical_layers {
+  set layer [$tech findLayer $layer_name]
+  set grid [expr {$layer eq "NULL" ? "NULL" : [$block findTrackGrid $layer]}]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsX] == 0} {
+    verdict 0 grid/$layer_name "no vertical track grid on $layer_name"
+    continue
+  }
+  set pitches {}
+  for {set pattern 0} {$pattern < [$grid getNumGridPatternsX]} {incr pattern} {
+    lappend pitches [um [lindex [$grid getGridPatternX $pattern] 2]]
+  }
+  set whole 1
+  foreach pitch [lsort -unique -real $pitches] {
+    if {![whole_multiple $die_width_um $pitch]} { set whole 0 }
+  }
+  verdict $whole grid/$layer_name [format "width %.3f um over the %s pitch %s um: %.3f tracks" \
+    $die_width_um $layer_name [join [lsort -unique -real $pitches] /] [expr {$die_width_um / [lindex $pitches 0]}]]
+}
 
 # ports: each on a net of its own, so that no two ports share a driver
 set shared {}

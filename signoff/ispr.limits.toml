@@ -79,7 +79,8 @@ max = 257
 figure = "bench_feeder_cycles"
 max = 2
 
-# outline fixed at RTL freeze: 143.586 x 215.46 um, 1.5:1 at 56% starting utilization
+# outline fixed at RTL freeze at 1.5:1 and 56% starting utilization (143.586 x 215.46 um);
+# from release 1.1 143.424 x 215.46 um, whole numbers of sites and vertical-layer tracks
 [[goal]]
 figure = "die_area_um2"
 max = 30938
