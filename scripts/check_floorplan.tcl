@@ -279,7 +279,12 @@ verdict [expr {[llength $loose] == 0}] scan/enable "$gates clock gates, [llength
 verdict [expr {[llength $synchronizers] <= 4}] scan/synchronizers "[llength $synchronizers] reset synchronizer flops without a scan twin"
 
 # Scan chains. Each one is walked back from scan_out[i] over SI and QN to
-# scan_in[i], and a buffer may stand only between a port and its end flop.
+# scan_in[i]. Buffers may stand between a port and its end flop, and on a
+# hop between two flops, where placement's repair buffers a hop too long
+# for the flop's QN to drive within the slew limit (a buffer passes the
+# scan data unchanged; the scan shift simulation shifts through it). Any
+# other cell on a hop ends the walk as a fault. The buffered hops are
+# counted in each chain's line.
 set target_chains 8
 set chain_report $report_dir/scan_chains.txt
 
@@ -361,14 +366,14 @@ for {set index 0} {$index < $target_chains} {incr index} {
     set source [scan_source [$out_port getNet]]
   }
 
-  # walk back flop by flop, every hop direct from QN to SI
+  # walk back flop by flop, every hop from QN to SI, through buffers only
   set seen {}
+  set buffered {}
   while {$problem eq "" && [lindex $source 0] eq "flop"} {
     lassign $source kind inst buffers
     if {[dict exists $seen $inst]} { set problem "loops at [$inst getName]"; break }
     if {[llength $flops] && $buffers > 0} {
-      set problem "$buffers buffers between [$inst getName] and [[lindex $flops 0] getName]"
-      break
+      lappend buffered "[$inst getName] ($buffers)"
     }
     dict set seen $inst 1
     set flops [linsert $flops 0 $inst]
@@ -400,7 +405,7 @@ for {set index 0} {$index < $target_chains} {incr index} {
   dict set chain_flops $index $flops
   lappend chain_lengths [llength $flops]
   verdict [expr {$problem eq ""}] chain/$index \
-    "[llength $flops] flops of [expr {[llength $clocks] ? [join $clocks /] : "no clock"}], scan_in\[$index\] to scan_out\[$index\] $problem"
+    "[llength $flops] flops of [expr {[llength $clocks] ? [join $clocks /] : "no clock"}], scan_in\[$index\] to scan_out\[$index\], [llength $buffered] buffered hops [lrange $buffered 0 1] $problem"
 }
 verdict [expr {$complete == $target_chains}] chains/count "$complete of $target_chains chains complete"
 verdict [expr {[llength [lsearch -all -exact -integer $chain_lengths 0]] == 0}] chains/lengths \
