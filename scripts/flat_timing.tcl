@@ -82,6 +82,38 @@ set channel [open $out_dir/$name.pins w]
 puts $channel [join [boundary_slacks {u_ispr0 u_ispr1} {clk aclk VDD VSS}] \n]
 close $channel
 
+# clock arrival at each block's clock pins
+# Each block pin is hierarchical here, so the arrival is read at its leaf
+# loads inside the block (the block's first clock buffer), as the pin tables
+# do. A pin without a reading gets "-", which the bound check refuses.
+set channel [open $out_dir/$name.clocks w]
+puts $channel "# $mode $corner, rise arrival (ps) at the first leaf load inside each block"
+foreach instance {u_ispr0 u_ispr1} {
+  set line "instance $instance"
+  foreach clock {clk aclk} {
+    set early($clock) -
+    set late($clock) -
+    set connected [[get_pins $instance/$clock] connected_pin_iterator]
+    while {[$connected has_next]} {
+      set load [$connected next]
+      if {![$load is_load] || [$load is_hierarchical] || ![string match $instance/* [get_full_name $load]]} continue
+      set min [get_property $load arrival_min_rise]
+      set max [get_property $load arrival_max_rise]
+      if {![string is double -strict $min] || ![string is double -strict $max] || abs($max) > 1e20} continue
+      if {$early($clock) eq "-" || $min < $early($clock)} { set early($clock) [format %.1f $min] }
+      if {$late($clock) eq "-" || $max > $late($clock)} { set late($clock) [format %.1f $max] }
+    }
+    $connected finish
+    append line " ${clock}_early $early($clock) ${clock}_late $late($clock)"
+  }
+  set differences {- -}
+  if {"-" ni [list $early(clk) $late(clk) $early(aclk) $late(aclk)]} {
+    set differences [list [format %.1f [expr {$late(aclk) - $early(clk)}]] [format %.1f [expr {$late(clk) - $early(aclk)}]]]
+  }
+  puts $channel "$line aclk_late_clk_early [lindex $differences 0] clk_late_aclk_early [lindex $differences 1]"
+}
+close $channel
+
 sta::redirect_file_begin $out_dir/$name.rpt
 puts "flat timing, $mode mode, $corner corner[expr {$no_derate ? ", no derate" : ""}]"
 puts [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $total $hold]
