@@ -48,6 +48,7 @@ include flow/flow.mk
 include flow/views.mk
 include tb/scan/scan.mk
 include flow/pair/pair.mk
+include flow/clock_bound.mk
 include flow/handoff.mk
 
 # constraints and taps of every level before routing
@@ -79,7 +80,7 @@ ci: selftest bench mutants xcheck place_timing floorplan_check check_vt early
 # Every level to GDS, the sign-off command on each, and the project's own
 # scripts. Each part runs even when an earlier one fails, and the target
 # fails at the end if any did.
-SIGNOFF_PARTS := xcheck floorplan_check signoff-ispr check_vt_final scan_shift scan_shift_bad scan_chains_bad clock_check views compare_views signoff-pair pair_flat_timing pair_abutment handoff release-ispr release-pair
+SIGNOFF_PARTS := xcheck floorplan_check signoff-ispr check_vt_final scan_shift scan_shift_bad scan_chains_bad clock_check clock_bound views compare_views signoff-pair pair_flat_timing pair_abutment pair_abutment_compare pair_clock_bound handoff release-ispr release-pair
 
 signoff:
 	@failed=""; \

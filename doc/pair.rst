@@ -17,7 +17,7 @@ The blocks sit 8.64 um in from the die edge on every side. That margin is the
 smallest common multiple of the row height (0.27 um), the site width
 (0.054 um) and the track pitches of M1 to M9 (0.036, 0.048, 0.064 and
 0.08 um), so ``u_ispr0`` keeps its own tracks and rows, and it leaves 21
-rows between the core edge and each block for the port buffers. With the block at 143.586 x 215.46 um the die comes out as follows.
+rows between the core edge and each block for the port buffers. With the block at 143.424 x 215.46 um the die comes out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ rows between the core edge and each block for the port buffers. With the block a
      - x (um)
      - y (um)
    * - die
-     - 304.452 (8.64 + 2 x 143.586 + 8.64)
+     - 304.128 (8.64 + 2 x 143.424 + 8.64)
      - 232.740 (8.64 + 215.46 + 8.64)
    * - core (rows)
      - 1.080 to 303.372
@@ -35,23 +35,26 @@ rows between the core edge and each block for the port buffers. With the block a
      - 8.640
      - 8.640
    * - ``u_ispr1``, R0
-     - 152.226
+     - 152.064
      - 8.640
 
 ``u_ispr1`` starts exactly where ``u_ispr0`` ends, so each of the 98
 ``fout_*`` pins of ``u_ispr0`` touches the ``fin_*`` pin of ``u_ispr1`` with
 the same name on M4. The floorplan stage checks every one of these pairs
 (same layer, same span, shared edge) and stops if a single one is off. The
-two blocks are placed through odb and not with ``place_macro``, which would
-snap ``u_ispr1`` to the M5 track grid and open a 30 nm gap. After detailed
-routing each of these links also gets a short M4 wire across the shared
-edge, inside the two pins. The pins already touch, but a net without wire
-gets no parasitics from extraction, and sign-off then counts it as open.
+block width is a whole number of sites and of the M1, M3, M5 and M7 track
+pitches, so both blocks land on the pair's grid. ``place_macro`` places
+them at their origins, and the floorplan stops if it moved either one or if
+the block width falls off a track pitch. After detailed routing each of
+these links also gets a short M4 wire across the shared edge, inside the
+two pins. The pins already touch, but a net without wire gets no parasitics
+from extraction, and sign-off then counts it as open.
 
-The block width is a whole number of sites but not of M5 tracks, so
-``u_ispr1`` ends up 0.018 um off the pair's M5 grid and the router finds no
-access to its north and south pins. The floorplan adds a second M5 track
-pattern at that offset for them.
+Release 1.0 had a block 143.586 um wide, a whole number of sites but not
+of M5 tracks. ``place_macro`` then snapped ``u_ispr1`` to the M5 grid and
+opened a 30 nm gap at the seam, so the blocks went in through odb, and
+``u_ispr1`` sat 0.018 um off the pair's M5 grid with a second M5 track
+pattern for its north and south pins.
 
 Each pair port goes on the die edge that faces the block pins it serves, at
 their mean position along the edge and on their layer (M4 on the west and
@@ -59,6 +62,13 @@ east, M5 on the north and south). A port that feeds both blocks, such as
 ``rst_n`` or ``scan_en``, lands midway between them. Every port except the
 two clocks gets a buffer in the margin next to it, BUFx4f on an input and
 BUFx6f on an output, which drives the board's 5 or 10 fF.
+
+The scan chains run from each ``scan_out`` pin of ``u_ispr0`` over the north
+edge to the ``scan_in`` pin of ``u_ispr1``, about 140 um. The block's own
+port buffer gave that wire a 330 ps edge at SS in release 1.0, and the
+block's views assume the edge of a port buffer at ``scan_in``, so the
+floorplan puts a BUFx4f four rows above each ``scan_in`` pin of ``u_ispr1``
+to drive it (``scan_link0`` to ``scan_link7``).
 
 Clock distribution
 ------------------
@@ -113,7 +123,7 @@ and the south margin at an 11.16 um pitch (the block's 10.8 um would leave
 the north margin with none). These straps stay out of the blocks.
 
 M9 belongs to the pair. It runs over the whole die, vertically, with one
-strap of each rail every 5.318 um (1.658 um wide, 1.001 um apart), and drops
+strap of each rail every 5.312 um (1.656 um wide, 1 um apart), and drops
 vias onto the blocks' M8 supply pins wherever it crosses them. The V6, V7 and
 V8 arrays get an explicit cut pitch (0.078, 0.078 and 0.114 um), because the
 default arrays break the cut spacing of the deck from V6 up. The rails are
@@ -159,9 +169,9 @@ Bumps
 ~~~~~
 
 The pads stand in columns, and a column of pads of both rails stands on each
-block's centre line. The centre lines are 143.586 um apart, so the column
+block's centre line. The centre lines are 143.424 um apart, so the column
 pitch is a whole fraction of that, and four columns to a block width give
-35.8965 um. In a column the two rails alternate, and the next column swaps
+35.856 um. In a column the two rails alternate, and the next column swaps
 them, so that each rail's pads are staggered. The row pitch of each rail is
 a multiple of the blocks' 10.8 um M8 pitch, so that every pad covers two M8
 pins of its own rail in the same way. At 32.4 um the pads of a column would
@@ -215,11 +225,13 @@ Most of what is left is the M8 between a block's centre line and the nearest
 M9 strap of each rail. With M8 taken as ideal the drop falls from 0.29% to
 0.01%, so where the straps stand against the centre lines matters more than
 their width. The strap pattern repeats exactly from one block to the other,
-so that both blocks see the same straps, and 143.586 / 27 = 5.318 um is the
-pitch closest to the first grid's 5.4 um. The deck asks for 1 um between M9 straps this long and allows 2 um of
-width, so two straps in a pitch can be 1.659 um wide. We take 1.658 um and
-1.001 um, which keeps the strap edges on the grid. The offset puts each
-centre line midway between a VSS and a VDD strap, 1.33 um from each. A centre
+so that both blocks see the same straps, and 143.424 / 27 = 5.312 um is the
+pitch closest to the first grid's 5.4 um. The deck asks for 1 um between M9
+straps this long and allows 2 um of width, so two straps in a pitch can be
+1.656 um wide, which we take. The offset puts each centre line midway
+between a VSS and a VDD strap, 1.328 um from each. The table below was
+measured on release 1.0's 5.318 um pitch (1.658 um straps, 1.001 um
+apart), which differs from the present one by 0.1%. A centre
 line on a strap of one rail helps that rail and leaves the other one 2.66 um
 of M8 on either side.
 

@@ -356,12 +356,22 @@ The block is a rectangle 1.5 times as tall as wide. Its core was sized for
 the side was ``sqrt((cells + taps + macros) / 0.56 / 1.5)``. The macros take
 1,986 um2: 3 x 8.36 x 28.0 (reference), 2 x 16.72 x 21.6 (source) and
 2 x 8.36 x 33.6 (delay). The trial figures at each lane count are in the run
-records. At RTL freeze the outline became fixed: the die is 143.586 x
-215.46 um (30,937 um2, at most 30,938 um2) with a core margin of 1.08 um at
-the sides and 1.62 um at top and bottom, and the floorplan takes these
-numbers rather than computing them from the cell area. The floorplan check
+records. At RTL freeze the outline became fixed, and the floorplan takes
+its numbers rather than computing them from the cell area: the die is
+143.424 x 215.46 um (30,902 um2, at most 30,938 um2) with a core margin of
+1.08 um at the sides and 1.62 um at top and bottom. The floorplan check
 reports the starting utilization against 56% (it may lie below, never more
 than half a point above) and the aspect ratio against 1.5.
+
+The chip places copies of the block in a row, abutted, so every copy must
+land on the same grid as the first. The width is therefore a whole number
+of placement sites (2,656 of 0.054 um) and of the track pitch of every
+vertical signal layer (3,984 tracks of 0.036 um on M1 and M3, 2,988 of
+0.048 um on M5 and 2,241 of 0.064 um on M7), and the height a whole number
+of rows (798 of 0.27 um). The first fixed outline, 143.586 um wide, was
+2,659 sites but 2,991.375 M5 tracks, which put every other copy off the M5
+grid of the first. The floorplan check holds the width and the height to
+the site, row and track grids of the placed database.
 
 The data flow runs from the feeder at the top to the result pins at the
 bottom. The feeder pins sit in a band of the west and east edges that no

@@ -6,6 +6,7 @@ HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 HANDOFF_VIEWS ?= $(VIEWS_DIR)
 
 HANDOFF_VIEW_FILES := ispr.lef $(foreach corner,$(VIEWS_CORNERS),ispr_$(corner).lib ispr_$(corner)_early.lib) \
+  $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),ispr_$(corner)_$(mode)_inputs.sdc)) \
   ispr_ss.spef ispr_ff.spef
 HANDOFF_SDC := ispr_func.sdc ispr_shift.sdc ispr_common.sdc ispr_views.sdc
 

@@ -8,6 +8,7 @@ VIEWS_MODES := func shift
 VIEWS_LEF := $(VIEWS_DIR)/ispr.lef
 VIEWS_MODE_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/ispr_$(corner)_$(mode).lib))
 VIEWS_MODE_EARLY_LIBS := $(VIEWS_MODE_LIBS:.lib=_early.lib)
+VIEWS_MODE_INPUTS := $(VIEWS_MODE_LIBS:.lib=_inputs.sdc)
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ispr_$(corner).lib)
 VIEWS_EARLY_LIBS := $(VIEWS_LIBS:.lib=_early.lib)
 VIEWS_SPEFS := $(VIEWS_DIR)/ispr_ss.spef $(VIEWS_DIR)/ispr_ff.spef
@@ -31,7 +32,7 @@ VIEWS_OPENROAD = FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) \
 
 .PHONY: views compare_views clock_check
 
-views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_EARLY_LIBS) $(VIEWS_SPEFS)
+views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_EARLY_LIBS) $(VIEWS_MODE_INPUTS) $(VIEWS_SPEFS)
 
 # Each model is a run of its own, one corner and one mode, because a session
 # with several corners loaded gives every timing model the slow corner's
@@ -45,9 +46,12 @@ $(VIEWS_MODE_LIBS): $(VIEWS_DIR)/ispr_%.lib: $(VIEWS_DB) $(FLOW_STAMPS)/views.sh
 	VIEWS_VIEW=$(word 1,$(subst _, ,$*)) VIEWS_MODE=$(word 2,$(subst _, ,$*)) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/$*.log flow/views.tcl
 
-# The run of each corner and mode writes its early view too. Remove the late
-# view to build both again.
+# The run of each corner and mode writes its early view and its input
+# slews too. Remove the late view to build them again.
 $(VIEWS_MODE_EARLY_LIBS): $(VIEWS_DIR)/ispr_%_early.lib: $(VIEWS_DIR)/ispr_%.lib
+	test -f $@
+
+$(VIEWS_MODE_INPUTS): $(VIEWS_DIR)/ispr_%_inputs.sdc: $(VIEWS_DIR)/ispr_%.lib
 	test -f $@
 
 # The hand-off view of a corner holds both modes, each arc under the value
@@ -71,7 +75,7 @@ $(VIEWS_SPEFS): $(VIEWS_DIR)/ispr_%.spef: $(VIEWS_DB) $(FLOW_STAMPS)/spef.sha
 COMPARE_ENV = COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
   FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR)
 
-compare_views: $(VIEWS_LIBS) $(VIEWS_EARLY_LIBS) scripts/compare_views.tcl signoff/ispr.limits.toml constraints/ispr_func.sdc constraints/ispr_shift.sdc
+compare_views: $(VIEWS_LIBS) $(VIEWS_EARLY_LIBS) $(VIEWS_MODE_INPUTS) scripts/compare_views.tcl signoff/ispr.limits.toml constraints/ispr_func.sdc constraints/ispr_shift.sdc
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	  for mode in $(VIEWS_MODES); do \

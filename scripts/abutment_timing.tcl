@@ -58,12 +58,24 @@ foreach line [split $text($late_view) \n] {
     dict set tree $pin $side $value
   }
 }
-set insertion {}
+# The budgets count from the mean register latency, early and late with the
+# block's derates, that the view states in its comment, as flat timing
+# counts them from the register nearest the mean.
 foreach clock {clk aclk} {
   foreach side {min max} {
     if {![dict exists $tree $clock $side]} { fail "$late_view has no ${side}_clock_tree_path arc on $clock" }
   }
-  dict set insertion $clock [expr {([dict get $tree $clock min] + [dict get $tree $clock max]) / 2.0}]
+}
+if {![regexp -line {^\s*comment\s*: "mean register clock latency behind the pin, early and late: ([^"]*)";$} $text($late_view) -> stated]} {
+  fail "$late_view states no mean register clock latency"
+}
+set insertion {}
+foreach item [split $stated ,] {
+  if {![regexp {^\s*(\w+) (-?[.0-9]+)/(-?[.0-9]+) ps$} $item -> clock early late]} { fail "$late_view: unparsed latency '$item'" }
+  dict set insertion $clock [dict create min $early max $late]
+}
+foreach clock {clk aclk} {
+  if {![dict exists $insertion $clock]} { fail "$late_view states no mean latency of $clock" }
 }
 
 # libraries of the corner and the block's views, the early one for hold
@@ -83,8 +95,8 @@ link_design ispr_pair
 # insertion delay, and so must the pair's: while the SDC is read, every
 # input delay moves later by that delay and every output delay earlier.
 # Timing takes the reference pin's late arrival for a -max delay and its
-# early one for a -min delay, and the insertion delay takes the SDC's cell
-# derate in the same way, as the blocks' own trees do in flat timing.
+# early one for a -min delay, and the insertion delay is the view's late or
+# early latency in the same way, which already carries the block's derates.
 set derate {early 1.0 late 1.0}
 # ABUTMENT_NO_DERATE=1 drops the SDC's derates, so that the run can be set
 # beside flat timing without them (a probe for the comparison's record; no
@@ -132,7 +144,7 @@ proc move_port_delay {command direction arguments} {
   lassign $values delay objects
   if {![llength $sides]} { set sides {max min} }
   foreach side $sides {
-    set shift [expr {[dict get $insertion $clock] * [dict get $derate [expr {$side eq "max" ? "late" : "early"}]]}]
+    set shift [dict get $insertion $clock $side]
     set moved [expr {$direction eq "input" ? $delay + $shift : $delay - $shift}]
     sdc_$command {*}$options -$side $moved $objects
   }
@@ -187,10 +199,10 @@ puts "timing through the block's views, $mode mode, [string toupper $corner] cor
 puts [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $total $hold]
 puts [format "loaded nets without parasitics %d, unloaded drivers left out %d" [llength $loaded] [llength $unloaded]]
 puts [join [lrange $loaded 0 20] \n]
-puts "\nbudgets counted from the registers, insertion delay added to the block clock pin (ps)"
-dict for {clock delay} $insertion {
-  puts [format "  %-5s %6.1f (min %.1f, max %.1f), derate early %.2f, late %.2f" $clock $delay \
-    [dict get $tree $clock min] [dict get $tree $clock max] [dict get $derate early] [dict get $derate late]]
+puts "\nbudgets counted from the registers, mean register latency added to the block clock pin (ps)"
+dict for {clock latency} $insertion {
+  puts [format "  %-5s early %6.1f, late %6.1f (tree arcs min %.1f, max %.1f)" $clock \
+    [dict get $latency min] [dict get $latency max] [dict get $tree $clock min] [dict get $tree $clock max]]
 }
 dict for {check lines} $worst {
   puts "\nworst $check slack through a block pin (ps)"

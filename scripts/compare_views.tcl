@@ -27,7 +27,11 @@ set model [env_or COMPARE_LIB $view_dir/ispr_$corner.lib]
 set early_model [env_or COMPARE_EARLY_LIB $view_dir/ispr_${corner}_early.lib]
 set limits [env_or COMPARE_LIMITS signoff/ispr.limits.toml]
 set tolerance [env_or COMPARE_TOLERANCE 10.0]
-set sdc constraints/ispr_$mode.sdc
+# The mode's SDC is read through the views' wrapper, without input drivers
+# and with the input slews of the views' corner, as the views were written.
+set sdc constraints/ispr_views.sdc
+set views_mode $mode
+set views_corner $corner
 set name "$mode $corner"
 set work_dir $view_dir/compare
 set figures_file $work_dir/block_${mode}_$corner.txt
@@ -143,31 +147,36 @@ if {[info commands utl::teeStringBegin] ne ""} {
 }
 if {[regexp -line {^(\[WARNING STA-|Warning( \d+)?: ).*$} $log first]} { fail "$name: $sdc: $first" }
 
-# The views carry no derate and no clock uncertainty, and the parent applies
-# its own, so neither side has them here. The exceptions of the SDC's port
-# paths are the parent's business too.
-unset_timing_derate
+# Both sides keep the SDC's derates, which reach the block's cells and the
+# view's delay arcs alike, while its check arcs carry them inside. The
+# clock uncertainty and the exceptions of the port paths are the parent's
+# business. A reset that the SDC bounds without clock latency is compared
+# without the capturing tree, as its view was written.
 set_clock_uncertainty 0 [all_clocks]
+set bounded_resets {}
+if {$side eq "block"} {
+  foreach port {rst_n aresetn} {
+    foreach end [find_timing_paths -rise_from [get_ports $port] -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+      if {[sta::Pin_is_top_level_port [$end pin]]} continue
+      if {[$end is_path_delay] && $port ni $bounded_resets} { lappend bounded_resets $port }
+    }
+  }
+}
 unset_path_exceptions -from [all_inputs]
 
-# drivers and loads of the limit file, on clocks too
+# Inputs at the slews that the view was written for, on clocks too, and
+# outputs at the loads of the limit file.
+set slews_file $view_dir/ispr_${corner}_${mode}_inputs.sdc
+if {![file exists $slews_file]} { fail "$name: no $slews_file" }
+source $slews_file
 set unset_ports {}
-set drivers {}
 set loads {}
-foreach port [all_inputs] {
-  set driver [port_setting [get_full_name $port] driver]
-  if {$driver eq ""} { lappend unset_ports [get_full_name $port]; continue }
-  dict lappend drivers $driver $port
-}
 foreach port [all_outputs] {
   set load [port_setting [get_full_name $port] load]
   if {$load eq ""} { lappend unset_ports [get_full_name $port]; continue }
   dict lappend loads $load $port
 }
-if {[llength $unset_ports]} { fail "$name: $limits gives no driver or load in $mode mode for [join [lrange $unset_ports 0 4] {, }]" }
-dict for {driver ports} $drivers {
-  set_driving_cell -lib_cell $driver $ports
-}
+if {[llength $unset_ports]} { fail "$name: $limits gives no load in $mode mode for [join [lrange $unset_ports 0 4] {, }]" }
 dict for {load ports} $loads {
   set_load $load $ports
 }
@@ -197,8 +206,7 @@ set ps 1e12
 
 # clock to output
 # Each output takes its arrivals from the registers alone, so every input
-# delay goes first. Both sides count from the clock edge at the port, so
-# the clock driver's delay is in both.
+# delay goes first. Both sides count from the clock edge at the port.
 foreach clock $clocks {
   unset_input_delay -clock $clock $data_inputs
 }
@@ -230,8 +238,7 @@ foreach port [all_outputs] {
 # A check's figure is the data delay from the external arrival, less the
 # capture clock latency, plus the check's own margin (or the reverse, for
 # hold), taken over every check that the pin reaches, as the views are
-# built. The data delay holds the driver's delay into the pin, because a
-# parent pays that too.
+# built.
 set_input_delay 0 -clock clk $data_inputs
 set combinational {}
 foreach port $data_inputs {
@@ -247,6 +254,7 @@ foreach port $data_inputs {
       set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
       set data [$end data_arrival_time]
       set latency [$end target_clk_delay]
+      if {$pin_name in $bounded_resets && [$end min_max] eq "max"} { set latency 0.0 }
       if {[$end min_max] eq "max"} {
         set key [list $pin_name $clock setup_$edge ${rf}_constraint check]
         set value [expr {($data - $latency + [$end margin]) * $ps}]

@@ -62,10 +62,12 @@ proc load_count {pin} {
 
 # Worst setup and hold slack (ps) through each signal pin of the given block
 # instances, one line "pin setup hold" each, with "-" where no path is timed.
-# A path through a block pin is taken at the loads on the pin's far side:
-# inside the block for an input, outside it for an output. The same lines
-# then come out of flat timing, where the block pin is hierarchical, and of
-# timing through the block's view, where it is the view's own pin.
+# The slack is that of the worst path through the pin, as report_checks
+# -through gives it. The same lines then come out of flat timing, where the
+# block pin is hierarchical, and of timing through the block's view, where
+# it is the view's own pin. The vertex slacks of the pins next to a
+# hierarchical pin read up to 50 ps off the worst path through it in flat
+# timing, so they are not used.
 proc boundary_slacks {instances skip} {
   set lines {}
   foreach instance $instances {
@@ -73,20 +75,11 @@ proc boundary_slacks {instances skip} {
       set port [lindex [split [get_full_name $pin] /] end]
       set direction [get_property $pin direction]
       if {$port in $skip || $direction ni {input output}} continue
-      set inside [expr {$direction eq "input"}]
-      set loads [expr {$inside && [$pin is_leaf] ? [list $pin] : {}}]
-      set connected [$pin connected_pin_iterator]
-      while {[$connected has_next]} {
-        set other [$connected next]
-        if {![$other is_load] || [$other is_hierarchical] || $other eq $pin} continue
-        if {[string match $instance/* [get_full_name $other]] == $inside} { lappend loads $other }
-      }
-      $connected finish
       set line [get_full_name $pin]
-      foreach property {slack_max slack_min} {
+      foreach side {max min} {
         set worst ""
-        foreach load $loads {
-          set slack [get_property $load $property]
+        foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          set slack [sta::time_sta_ui [$end slack]]
           if {![string is double -strict $slack] || abs($slack) > 1e20} continue
           if {$worst eq "" || $slack < $worst} { set worst $slack }
         }

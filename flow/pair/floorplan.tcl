@@ -29,23 +29,23 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "block %.3f x %.3f um, die %.3f x %.3f um" $block_width $block_height $die_width $die_height]
 
-# The abutted u_ispr1 lands a whole number of sites east of u_ispr0, but
-# 0.018 um off the M5 track grid, so the router finds no access to its north
-# and south pins. A second M5 pattern at that offset serves them.
-set east_offset [expr {fmod($block_width, 0.048)}]
-if {$east_offset > 0.0005} {
-  make_tracks M5 -x_offset [expr {0.012 + $east_offset}] -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+# u_ispr0 west, u_ispr1 east, sharing one edge. The block is a whole number
+# of sites and of the vertical layers' track pitches wide, so both blocks
+# land on the same grid and the macro placer keeps them abutted.
+foreach {layer pitch} {M1 0.036 M3 0.036 M5 0.048 M7 0.064} {
+  if {[$master getWidth] % round($pitch * $dbu) != 0} {
+    utl::error FLW 106 [format "block width %.3f um is no whole number of %s tracks (%.3f um)" $block_width $layer $pitch]
+  }
 }
-
-# u_ispr0 west, u_ispr1 east, sharing one edge. place_macro would snap the
-# east block to the M5 track grid and open a 30 nm gap, so we place both
-# through odb.
-set west_x [expr {round($block_origin_x * $dbu)}]
-set east_x [expr {$west_x + [$master getWidth]}]
-foreach name {u_ispr0 u_ispr1} x [list $west_x $east_x] {
+set east_x [expr {$block_origin_x + $block_width}]
+foreach name {u_ispr0 u_ispr1} x [list $block_origin_x $east_x] {
+  place_macro -macro_name $name -location [list $x $block_origin_y] -orientation R0
   set inst [$block findInst $name]
-  $inst setOrient R0
-  $inst setLocation $x [expr {round($block_origin_y * $dbu)}]
+  lassign [$inst getLocation] placed_x placed_y
+  if {$placed_x != round($x * $dbu) || $placed_y != round($block_origin_y * $dbu)} {
+    utl::error FLW 107 [format "place_macro put %s at (%.3f, %.3f), not (%.3f, %.3f)" $name \
+      [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] $x $block_origin_y]
+  }
   $inst setPlacementStatus FIRM
 }
 check_macros
@@ -130,6 +130,31 @@ foreach net [concat $clock_nets [link_nets [$block findInst u_ispr0] [$block fin
 }
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
+
+# Scan link buffers. Each chain runs from a scan_out pin of u_ispr0 over the
+# north edge to the scan_in pin of u_ispr1, about 140 um, where the block's
+# port buffer gave the wire a 330 ps edge at SS. A buffer beside each
+# scan_in pin gives it the edge of a port buffer, as the block's views take.
+set east_block [$block findInst u_ispr1]
+foreach iterm [$east_block getITerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} continue
+  set link [$iterm getNet]
+  set drivers [lmap other [$link getITerms] {
+    expr {[$other getInst] ne $east_block && [$other isOutputSignal] ? [$other getInst] : [continue]}
+  }]
+  if {[llength $drivers] != 1 || [[lindex $drivers 0] getName] ne "u_ispr0"} {
+    utl::error FLW 104 "[$link getName] into u_ispr1 scan_in\[$index\] is not driven by u_ispr0 alone"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] scan_link$index]
+  set driven [odb::dbNet_create $block scan_link${index}_out]
+  $iterm disconnect
+  $iterm connect $driven
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $driven
+  lassign [block_pin_side $iterm] edge layer position
+  if {$edge ne "north"} { utl::error FLW 105 "u_ispr1 scan_in\[$index\] is on the $edge edge, not the north" }
+  place_cell_near $buffer $position [expr {$block_top + 4 * $row_height}]
+}
 global_connect
 
 # utilization of the rows

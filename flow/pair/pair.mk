@@ -185,8 +185,8 @@ $(PAIR_ABUTMENT)/%.pass: $(PAIR_ABUTMENT_INPUTS)
 	  || { grep -h '^ABUTMENT' $(PAIR_ABUTMENT)/$*.log || tail -20 $(PAIR_ABUTMENT)/$*.log; exit 1; }
 	touch $@
 
-# Both runs pin by pin on the worst ten block pins of each check, from the
-# pin tables that each run leaves, whether it passed or not
+# Both runs pin by pin on every block pin of the pair and both checks, from
+# the pin tables that each run leaves, whether it passed or not
 PAIR_ABUTMENT_TOLERANCE ?= 10
 
 pair_abutment_compare: scripts/compare_abutment.tcl

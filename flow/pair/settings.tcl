@@ -31,8 +31,8 @@ proc corner_libs {corner} {
 # floorplan
 # The blocks sit 8.64 um in from the die on both axes, a common multiple of
 # the row height, the site and the M1 to M9 track pitches, so u_ispr0 keeps
-# its own tracks. The abutted u_ispr1 lands 143.586 um further east, which is
-# a whole number of sites but not of M5 tracks.
+# its own tracks. The abutted u_ispr1 lands one block width (143.424 um)
+# further east, a whole number of sites and of M1, M3, M5 and M7 tracks.
 set site asap7sc7p5t
 set block_master ispr
 set block_origin_x 8.64
@@ -66,18 +66,18 @@ set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
 set strap_m8 {width 1.6 spacing 0.4 pitch 11.16 offset 1.98}
 set via_cut_pitch {M6 0.078 M7 0.078 M8 0.114}
 
-# M9 over the whole die, across the blocks' M8 pins. 27 periods of 5.318 um
+# M9 over the whole die, across the blocks' M8 pins. 27 periods of 5.312 um
 # span a block exactly, so both blocks see the same straps, and the offset
 # centres each block's middle between a VSS and a VDD strap. The deck wants
-# 1 um between straps this long, and 1.001 keeps the strap edges on the grid.
-set strap_m9 {width 1.658 spacing 1.001 pitch 5.318 offset 3.572}
+# 1 um between straps this long.
+set strap_m9 {width 1.656 spacing 1.0 pitch 5.312 offset 3.576}
 
 # Bumps, 16 um pads in columns through each block's middle and every quarter
 # block width from there. In a column the rails alternate every 21.6 um, and
 # the next column swaps them. A pad feeds each strap of its rail that lies
 # wholly under it, over the pad's whole length.
 set bump_size 16.0
-set bump_column_pitch 35.8965
+set bump_column_pitch 35.856
 set bump_row_pitch 43.2
 set supply_volts {VDD 0.7 VSS 0.0}
 set signoff_config signoff/ispr_pair.toml
