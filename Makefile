@@ -79,13 +79,15 @@ ci: selftest bench mutants xcheck place_timing floorplan_check check_vt early
 
 # Every level to GDS, the sign-off command on each, and the project's own
 # scripts. Each part runs even when an earlier one fails, and the target
-# fails at the end if any did.
+# fails at the end if any did. The views and the timing runs of the pair
+# are sessions of one thread or a few, so those parts run several at once.
 SIGNOFF_PARTS := xcheck floorplan_check signoff-ispr check_vt_final scan_shift scan_shift_bad scan_chains_bad clock_check clock_bound views compare_views signoff-pair pair_flat_timing pair_abutment pair_abutment_compare pair_clock_bound handoff release-ispr release-pair
 
 signoff:
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  case $$part in views) jobs=3;; clock_bound|pair_flat_timing|pair_abutment) jobs=4;; *) jobs=1;; esac; \
+	  $(MAKE) --no-print-directory -j$$jobs $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
