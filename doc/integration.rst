@@ -3,7 +3,7 @@ Elbeuf-ISPR integration notes
 
 The chip places four ``ispr`` instances in a row, west to east, in R0 and
 abutted with no channel, so the instance pitch is the block width of
-143.586 um. Each instance is a hard macro of 143.586 x 215.46 um with its
+143.424 um. Each instance is a hard macro of 143.424 x 215.46 um with its
 own clock trees, scan chains and power grid up to M8 supply pins. The chip
 adds the feeder source at the west end, one result consumer and one AXI
 master for each instance, the clock and reset distribution, the scan
@@ -40,14 +40,19 @@ below the top edge.
      - ``fout_data[i]``
      - 6.360 + 0.192 x (95 - i), so 24.600 for bit 0
 
-The pair places its blocks through odb at exact coordinates, because
-``place_macro`` would snap ``u_ispr1`` to the M5 track grid and open a 30 nm
-gap at the seam. Every instance origin must lie on the site
-(0.054 um) and row (0.27 um) grid of the chip's core. The block width is a
-whole number of sites but not of M5 tracks (0.048 um), so instance k sits
-k x 0.018 um off the M5 grid of instance 0 (0, 0.018, 0.036 and 0.006 um for
-the four). Each offset instance needs an M5 track pattern of its own for its
-north and south pins, as the pair's floorplan adds one for ``u_ispr1``.
+Every instance origin must lie on the site (0.054 um) and row (0.27 um)
+grid of the chip's core and on its track grids. The block is 2,656 sites
+wide, and a whole number of tracks on every vertical signal layer (3,984
+on M1 and M3 at 0.036 um, 2,988 on M5 at 0.048 um, 2,241 on M7 at
+0.064 um), and 798 rows tall. Once the first instance is on the grid, every
+other one lands on it too, with its north and south pins on the chip's M5
+tracks. The floorplan check holds the outline to these grids (items
+``grid/site_width``, ``grid/row_height`` and ``grid/M1`` to ``grid/M7``).
+The pair places both blocks with ``place_macro`` at their origins, 8.64 um
+and 152.064 um from its west edge, and stops if the placer moved either.
+Release 1.0's block was 143.586 um wide, a whole number of sites but
+2,991.375 M5 tracks, so each instance sat a fraction of a track off the
+grid of the first and needed an M5 track pattern of its own.
 
 Although abutted pins touch, each link needs a short M4 wire across the
 shared edge, inside the two pins, after detailed routing. A net without wire
@@ -165,9 +170,46 @@ pair_flat_timing``, ``runs/pair_first.rst``) reads +372.5 ps of setup and
 +76.9 ps of hold on that link. In that pair both blocks' ``clk`` pins see
 63.7 ps at SS, and their ``aclk`` pins 62.8 and 59.3 ps. The pair's flow
 stops when the two blocks of one clock are more than 5 ps apart, and the
-chip should hold all four instances, and ``clk`` against ``aclk`` at each,
-within the same 5 ps. The pair does it with one BUFx12f for each clock,
-midway between the two pins, driving mirrored branches.
+chip should hold all four instances within the same 5 ps. The pair does it
+with one BUFx12f for each clock, midway between the two pins, driving
+mirrored branches.
+
+Inside each instance, paths run between the ``clk`` and ``aclk`` registers.
+The block times them with both clock pins as ideal sources at time 0, so
+the chip's trees may put the ``aclk`` pin of an instance later or earlier
+than its ``clk`` pin only by as much as the block's slack on those paths
+allows. Hold takes the launching clock early and the capturing clock late,
+setup the reverse. With d the ``aclk`` pin arrival less the ``clk`` one,
+the late ``aclk`` arrival less the early ``clk`` arrival must stay at or
+under the larger bound below (the hold slack from ``clk`` to ``aclk``, or
+the setup slack from ``aclk`` to ``clk``), and the late ``clk`` arrival less
+the early ``aclk`` arrival at or under the smaller one taken positive (the
+setup slack from ``clk`` to ``aclk``, or the hold slack from ``aclk`` to
+``clk``). ``make clock_bound`` gives the range from the final database,
+``make pair_clock_bound`` holds the pair's pins to it, and both modes read
+the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - d from (ps)
+     - d to (ps)
+     - the pair, late ``aclk`` less early ``clk`` / late ``clk`` less early ``aclk`` (ps)
+   * - SS
+     - CB_SS_MIN
+     - CB_SS_MAX
+     - CB_SS_PAIR
+   * - FF
+     - CB_FF_MIN
+     - CB_FF_MAX
+     - CB_FF_PAIR
+
+The arrivals are read at the first load behind each pin, which errs on
+the safe side by the block's own spread there (1.4 to 3.0 ps). The bound
+replaces the 12 ps of hold margin that the block's final stage keeps on
+these paths for a parent whose trees run apart: a chip whose ``clk`` and
+``aclk`` trees split earlier than the pair's must still meet it.
 
 Resets
 ------
@@ -276,12 +318,12 @@ horizontal M8 straps across the whole core, twenty of each rail:
      - 2.82 to 4.42
      - 1.6
      - 10.8
-     - 1.08 to 142.506
+     - 1.08 to 142.344
    * - VDD
      - 4.82 to 6.42
      - 1.6
      - 10.8
-     - 1.08 to 142.506
+     - 1.08 to 142.344
 
 The grid setting behind them is a width of 1.6 um, a pitch of 10.8 um and an
 offset of 2.0 um (``strap_m8`` in ``flow/settings.tcl``).
@@ -295,12 +337,12 @@ grid inside the block was sized for about 8.5 mW in each register file
 (*Elbeuf-ISPR specification*, Power grid).
 
 The pair's grid can be repeated along the row. Its M9 runs vertically over
-the whole die, with one strap of each rail every 5.318 um (1.658 um wide,
-1.001 um apart), and drops vias onto the M8 pins wherever it crosses them.
+the whole die, with one strap of each rail every 5.312 um (1.656 um wide,
+1 um apart), and drops vias onto the M8 pins wherever it crosses them.
 The block width is exactly 27 of those pitches, so every instance sees the
-same straps, with its vertical centre line (71.793 um from its west edge)
+same straps, with its vertical centre line (71.712 um from its west edge)
 midway between a VSS and a VDD strap. The bumps are 16 um pads in columns
-35.8965 um apart (a quarter of the block width), with a column on each
+35.856 um apart (a quarter of the block width), with a column on each
 block's centre line. The two rails alternate within a column and swap from
 one column to the next, and the pads of each rail stand 43.2 um apart in a
 column, four M8 pitches. Sign-off takes a block's whole current at points on
@@ -371,40 +413,104 @@ handed over.
 Clock latency and derates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arcs count from the clock edge at the block's ``clk`` and ``aclk`` pins,
-with an ideal edge there. A clock-to-output arc therefore contains the
-block's own insertion delay to the launching register, and a setup or hold
-arc has the insertion delay to the capturing register taken out. The parent
-adds its own latency up to the block's pins, and the delay of whatever
-drives them. The clock pins also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs with the range of that insertion delay (rising
-edge; the functional models of release 1.0, commit 3906746):
+The arcs count from the clock edge at the block's ``clk`` and ``aclk``
+pins. A clock-to-output arc contains the block's own insertion delay to the
+launching register, and a setup or hold arc has the insertion delay to the
+capturing register taken out. The parent adds its own latency up to the
+pins. Every model is written at the input slews of Input slews below, the
+clock pins included, so the arcs hold for the edge that the chip's tree
+delivers rather than for an ideal one.
+
+One rule covers the derates: every arc times the inside of the block as
+flat timing with the block's on-chip variation (5% on cells and nets, 10% on
+the SRAM macros) would. A parent's ``set_timing_derate -cell_delay``
+reaches the delay arcs of a model (clock-to-output, pin-to-pin and the
+clock-tree arcs) but not its setup and hold arcs. So the delay arcs carry
+no derate, and the parent's 5% derates them, while the setup and hold arcs
+are written from the block's derated timing: each is the worst, over the
+registers and macros that the pin reaches, of the data delay with its late
+derate plus the register's setup less the capture latency with its early
+derate (for hold, early data against late capture). ``write_timing_model``
+leaves the derates out of its checks and reads them a few ps off the
+block's timing, so ``flow/views.tcl`` replaces every setup and hold value
+with the one it times itself. A reset that the functional SDC bounds
+without clock latency (``rst_n`` and ``aresetn``, ``set_max_delay
+-ignore_clock_latency``) gets a recovery value without the capture tree,
+since a parent's bound of the same kind can't take an inner latency out of
+an arc.
+
+The chip's SDC must therefore derate the block instances exactly as its
+own cells: a global ``set_timing_derate -early 0.95`` and ``-late 1.05`` on
+cell and net delays, and no derate of its own on the ``ispr`` instances or
+their library cell. A chip that uses another derate must have the models
+written again with it in ``constraints/ispr_common.sdc``, or its check arcs
+are derated by 5% whatever the chip assumes.
+
+Each model states in its ``comment`` attribute the mean early and late
+latency of the block's registers behind each clock pin, with the derates
+(for example ``clk 294.0/341.1 ps`` at SS on release 1.0's database). A
+parent that counts port budgets from the block's registers, as the pair's
+SDC does in flat timing, counts them from these figures through the models.
+The clock pins also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs with the range of the insertion delay.
+
+Input slews
+~~~~~~~~~~~
+
+A model's setup and hold values and its clock-to-output tables have no
+input slew axis, so each model holds for one slew at each input pin, the
+one that the pair delivers there. ``constraints/ispr_views.sdc`` sets them,
+and ``flow/views.tcl`` writes the slews of each model beside it
+(``ispr_ss_func_inputs.sdc`` and so on, in the hand-off).
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - ``clk`` (ps)
-     - ``aclk`` (ps)
-   * - SS
-     - 267.6 to 334.7
-     - 297.3 to 321.6
-   * - TT
-     - 214.8 to 270.0
-     - 233.7 to 251.7
-   * - FF
-     - 188.5 to 239.3
-     - 201.9 to 216.7
+   * - pins
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - the pair's source
+   * - ``clk``
+     - 96
+     - 87
+     - 83
+     - its clock tree, one BUFx12f for both blocks
+   * - ``aclk``
+     - 88
+     - 79
+     - 75
+     - the same
+   * - ``rst_n``, ``aresetn``
+     - 113, 125
+     - 86, 96
+     - 73, 82
+     - one input buffer driving both blocks
+   * - ``scan_en``, ``test_mode``
+     - 139, 166
+     - 106, 128
+     - 91, 110
+     - the same
+   * - ``fin_*``, ``fout_ready``
+     - the neighbour's output
+     -
+     -
+     - the slew that the block's own ``fout_*`` (``fin_ready``) output gives
+       into the input's load, up to 67.5 ps at SS
+   * - every other input, ``scan_in`` included
+     - 12
+     - 9
+     - 7
+     - a port buffer beside the pin
 
-The models carry no derate. ``write_timing_model`` sets the SDC's derates
-aside while it works (a model written with the block's 5% OCV loaded equals
-one written without it), and the parent applies its own 5%. Note that a
-parent's ``set_timing_derate -cell_delay`` reaches the clock-to-output and
-pin-to-pin arcs only. The setup and hold arcs are check arcs, which it
-leaves alone, so the block's input paths and capture clock are not derated
-at the parent. The pair's flat timing covers them. For the same reason a
-``set_max_delay -ignore_clock_latency`` at the parent can't take the
-block's inner clock latency out of a setup arc.
+The chip's tree must deliver the clock pins the slews above. A clock pin
+slew between 60 and 130 ps at SS moves no rising-edge arc by more than
+2.7 ps against the model written at 96 ps (functional SS models written at
+60, 96 and 130 ps on release 1.0's database). A data input driven much
+slower than the table, such as a scan link that crosses a whole block
+width from the neighbour's ``scan_out`` (330 ps at SS in release 1.0's
+pair), puts its path tens of ps behind the model, so the chip must buffer
+each scan link beside the ``scan_in`` pin, as the pair does.
 
 Early views
 ~~~~~~~~~~~
@@ -420,21 +526,30 @@ that repair hold (``read_timing_corners`` in
 its hold checks on block outputs are optimistic by that spread, and the
 pair's flat timing is the judge there.
 
-Comparison with the routed block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Comparison with the routed block and with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/compare_views.tcl`` times the routed block in OpenROAD, and the
 merged view in sta inside a parent that instantiates it once, for each
-corner and mode. Both sides read the mode's SDC, without derates, clock
-uncertainty or port exceptions, and take the drivers and loads of the
-``[[timing.port]]`` entries in ``signoff/ispr.limits.toml`` (a
-``BUFx2_ASAP7_75t_L`` on every input, clocks included, and 5 or 10 fF on
-each output). Every port figure is compared: clock-to-output at its latest
-and earliest, setup and hold of every input, and the pin-to-pin arcs. The
-target fails when a figure differs by more than 10 ps, or is timed on one
-side alone. On the final database of ``runs/views.rst`` the worst
-differences are 7.4 ps at SS, 5.1 ps at TT and 4.1 ps at FF, all in
-functional mode on the clock-to-output of ``res_data[41]``.
+corner and mode. Both sides read the mode's SDC through
+``constraints/ispr_views.sdc`` with the model's input slews, keep the SDC's
+derates and drop the clock uncertainty and the port exceptions, and both
+take the loads of the ``[[timing.port]]`` entries in
+``signoff/ispr.limits.toml`` on the outputs. Every port figure is compared:
+clock-to-output at its latest and earliest, setup and hold of every input,
+and the pin-to-pin arcs. The target fails when a figure differs by more
+than 10 ps, or is timed on one side alone. Since the setup and hold values
+are written by the same computation that the block side repeats, this
+comparison checks the model files (their merging, conditions, early views
+and clock-to-output tables) more than the check values.
+
+The check values are judged in a parent: ``make pair_abutment_compare``
+sets the timing of the pair through the models (``make pair_abutment``)
+beside its flat timing (``make pair_flat_timing``), block pin by block
+pin, for both checks at SS and FF in both modes, with the pair's own
+derates on both sides. Each side takes the worst path through the pin, as
+``report_checks -through`` gives it, and the target fails when a pin's
+slack differs by more than 10 ps or is timed on one side alone.
 
 Using the hand-off
 ------------------
@@ -466,6 +581,10 @@ tree had uncommitted changes.
    * - ``ispr_ss_early.lib``, ``ispr_tt_early.lib``, ``ispr_ff_early.lib``
      - early views
      - ``views``
+   * - ``ispr_ss_func_inputs.sdc`` and the five others of each corner and
+       mode
+     - the input slews that each model was written for
+     - ``views``
    * - ``ispr_ss.spef``, ``ispr_ff.spef``
      - extracted parasitics of the final database
      - ``views``
@@ -491,16 +610,15 @@ so that it times exactly the arcs of its mode. ``s_axi_bresp[0]`` and
 models don't show. The pair marks them with ``function : "0"`` in its own
 copies (``flow/pair/block_views.tcl``), and the chip needs the same.
 
-A parent's derate does not reach the setup and hold arcs of the models
-(Clock latency and derates), so the chip's timing should also be closed
-flat, as the pair's is. ``scripts/flat_timing.tcl`` reads ``ispr.v`` once,
-links it under every instance and reads a block SPEF for each one with
-``read_spef -path``. Both SPEF files carry the same values, because the
-kit's extraction rules hold a single process corner. On the final database
-of sign-off runs 3 and 4 each was ``6_final.spef`` of the final stage apart
-from its date line. Neither netlist has supply pins. ``ispr_physical.v``
-serves layout-versus-schematic checks, and ``ispr.v`` serves simulation and
-timing.
+The models hold in a parent that derates the instances as its own cells
+and drives the pins with the slews of Input slews, within 10 ps of flat
+timing on every block pin of the pair. The chip's timing can still be
+closed flat, as the pair's is. ``scripts/flat_timing.tcl`` reads ``ispr.v``
+once, links it under every instance and reads a block SPEF for each one
+with ``read_spef -path``. Both SPEF files carry the same values, because the
+kit's extraction rules hold a single process corner. Neither netlist has
+supply pins. ``ispr_physical.v`` serves layout-versus-schematic checks, and
+``ispr.v`` serves simulation and timing.
 
 The SDC files constrain the block alone. Each sources
 ``constraints/ispr_common.sdc`` by a path relative to the working folder,
