@@ -214,7 +214,11 @@ process corner, so both carry the same values, and TT would too; no TT
 file is written), the final netlist with and without its physical cells,
 the SDC of both modes with their common part and the views' wrapper, and
 the pin order. None of these files is committed. How to place, connect
-and time four instances is in *Integration notes*.
+and time four instances is in *Integration notes*. The manifest's lines
+(file, bytes, sha256) are in ``runs/excerpts/manifest_1.0.txt``, added
+after the release so that a later run of the same commit can be set
+beside it. The SPEF and GDS files carry a date, so their checksums differ
+from run to run; the other files repeat exactly at the same commit.
 
 What stays open
 ---------------
