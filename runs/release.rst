@@ -218,7 +218,9 @@ and time four instances is in *Integration notes*. The manifest's lines
 (file, bytes, sha256) are in ``runs/excerpts/manifest_1.0.txt``, added
 after the release so that a later run of the same commit can be set
 beside it. The SPEF and GDS files carry a date, so their checksums differ
-from run to run; the other files repeat exactly at the same commit.
+from run to run. Between the two clean chains of this commit the final
+netlist and DEF were byte-identical; the other hand-off files were not
+compared then.
 
 What stays open
 ---------------
