@@ -84,8 +84,33 @@ proc driver_centre {net} {
   utl::error FLW 142 "clock net $net has no driver"
 }
 
+# Drivers that are themselves too slow. A clock buffer whose own output
+# is over the target when the slews are read drives more than it can, and
+# splitting its far loads off does not help: on the rebuild of the
+# 143.424 um outline a BUFx12f drove the clock pins of two register files
+# (25 fF each) and a split-off buffer at 64 ps (runs/outline.rst). Such a
+# driver takes the next larger clock buffer, and the legalization below
+# may move it.
+set upsized {}
+set upsized_nets {}
+set larger_buffer [string map {BUFx12f BUFx24} $clock_root_buffer]
+dict for {net over_pins} $by_net {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$slew <= $clock_slew_target || [[$inst getMaster] getName] ne $clock_root_buffer} continue
+    replace_cell [get_cells -of_objects $pin] $larger_buffer
+    lappend upsized [$inst getName]
+    lappend upsized_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    utl::info FLW 144 [format "%s: %.1f ps at its output, drives %s now" [$inst getName] $slew $larger_buffer]
+  }
+}
+
 set added 0
 set touched [dict create]
+foreach name $upsized_nets {
+  dict set touched $name 1
+}
 dict for {net over_pins} $by_net {
   dict set touched $net 1
   set sinks {}
@@ -193,12 +218,13 @@ foreach net [$block getNets] {
 # legalization of the new buffers alone
 set locked {}
 foreach inst [$block getInsts] {
+  if {[$inst getName] in $upsized} continue
   if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-if {$added} {
+if {$added || [llength $upsized]} {
   detailed_placement
 }
 check_placement -verbose
@@ -221,5 +247,5 @@ foreach name [dict keys $touched] {
     utl::error FLW 137 "net $name has neither wires nor guides after the global routing"
   }
 }
-utl::info FLW 138 "$added clock buffers added, $detours clock nets taken off their detour; [dict size $touched] nets to route again"
+utl::info FLW 138 "$added clock buffers added, [llength $upsized] upsized, $detours clock nets taken off their detour; [dict size $touched] nets to route again"
 write_db $::env(ECO_OUT)
