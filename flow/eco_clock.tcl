@@ -147,6 +147,15 @@ dict for {net over_pins} $by_net {
   } else {
     set groups [pin_groups $over_pins $group_distance]
   }
+  # Other loads of the net beside a pin of the group go with it: a
+  # register file's write clock pin, which no register check names, stands
+  # 0.1 um from its read clock pin and weighs 25 fF, and left on the driver
+  # it kept that net at 70 ps on the rebuild of the 143.424 um outline.
+  set others {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {![dict exists $register_clock_pins $name]} { lappend others [list $name {*}[pin_centre $name]] }
+  }
   foreach group $groups {
     set loads {}
     set sx 0.0
@@ -158,6 +167,16 @@ dict for {net over_pins} $by_net {
       set sy [expr {$sy + $y}]
     }
     set n [llength $group]
+    foreach other $others {
+      lassign $other name ox oy
+      foreach member $group {
+        lassign $member - x y
+        if {abs($ox - $x) + abs($oy - $y) <= 2.0} {
+          lappend loads [get_pins $name]
+          break
+        }
+      }
+    }
     set name eco_clkslew_$added
     set inserted [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
       -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name $name -net_name $name]
