@@ -12,8 +12,8 @@
 # routed it again (runs/eco.rst): a resistive wire, with 8 ps of slew at the
 # driver's output. Routing the same net again from the same guides cannot
 # give a margin. So a buffer or inverter that drives such a pin is moved to
-# the centre of its loads' bounding box (which halves the longest way from
-# driver to load), legalized with every other cell locked, and its two nets
+# the centre of its clock sinks' bounding box (which halves the longest way
+# from driver to sink), legalized with every other cell locked, and its two nets
 # get guides from an incremental global route; the pass that follows routes
 # both anew. A driver of another kind, or one already within 5 um of that
 # centre, keeps its place and only the pin's net is routed anew.
@@ -61,15 +61,28 @@ if {![llength $over]} {
     set driver NULL
     set xs {}
     set ys {}
+    set repeaters 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
         set driver $iterm
+        continue
+      }
+      # The centre is that of the clock sinks, without the inputs of clock
+      # buffers on the net, which take a long wire at little cost. On the
+      # rebuild of the 143.424 um outline a register file's two clock pins
+      # (25 fF each) shared a net with the input of a clock buffer 28 um
+      # away, and the middle of all three left both heavy pins at the end
+      # of 14 um of thin wire (65 ps).
+      set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        incr repeaters
         continue
       }
       lassign [centre [$iterm getBBox]] x y
       lappend xs $x
       lappend ys $y
     }
+    if {![llength $xs]} { utl::error FLW 222 "$name drives clock buffers only" }
     set kind ""
     if {$driver ne "NULL"} {
       set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
@@ -99,8 +112,8 @@ if {![llength $over]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend release [db_pin_name $iterm] }
     }
-    utl::info FLW 217 [format "%s: driver %s moved %.1f um, to the centre (%.1f, %.1f) um of its %d loads" \
-      $name [$inst getName] $distance [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] [llength $xs]]
+    utl::info FLW 217 [format "%s: driver %s moved %.1f um, to the centre (%.1f, %.1f) um of its %d sinks (%d buffer inputs left out)" \
+      $name [$inst getName] $distance [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] [llength $xs] $repeaters]
   }
 
   if {[llength $movers]} {
