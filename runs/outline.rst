@@ -102,7 +102,7 @@ the chain at the stage's own gate (``eco_clock_slews.txt``)::
   now moves a driver to the centre of its clock sinks without the inputs
   of clock buffers on the net, which puts it beside ``u_ref0``'s pins.
 
-The chain was started again from the clock ECO after each change (the
-first time from the stage's routed database of the failed attempt, taken
-as its output by hand, since the stage's routing is deterministic and had
-given the same result twice).
+The chain was started again from the clock ECO after each change. The
+run that went on to the final database ran every stage from the clock ECO
+under make, at commit 197c864 for the ECO stages and 3eec5b5 for the
+router's repair stage.
