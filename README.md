@@ -193,7 +193,7 @@ the router's repair 28 min, final and GDS 12 min):
   the whole block with nothing held, in single steps around its markers,
   and routes anew the nets of pins without access point and of clock pins
   over 60 ps at TT, after moving such a pin's leaf driver to the centre of
-  its loads when it stands away from them; once the slews hold, it reads
+  its clock sinks when it stands away from them; once the slews hold, it reads
   the insertion at SS and moves a clock buffer that hangs at the far end
   of a long input wire above late sinks halfway to its driver, and routes
   its nets anew. The final stage trims the SRAM feed arrays and swaps
@@ -201,12 +201,16 @@ the router's repair 28 min, final and GDS 12 min):
   The router runs on 12 threads, the other stages on 4. `make ir_estimate`
   judges the grid at placement with the workload's activity of the last
   sign-off run.
-- `make views compare_views clock_check check_vt_final scan_shift
-  scan_shift_bad scan_chains_bad` write the block's hand-off views and run
-  the project's own checks of the final database.
+- `make views compare_views clock_check clock_bound check_vt_final
+  scan_shift scan_shift_bad scan_chains_bad` write the block's hand-off
+  views and run the project's own checks of the final database;
+  `clock_bound` gives the allowed offset between the `clk` and `aclk`
+  pins from the block's slack between the clocks.
 - `make pair_gds pair_flat_timing` builds the pair on the block's views and
   times both levels flat. `make pair_abutment` times the pair through the
-  block's views, with the port budgets counted from the blocks' registers.
+  block's views, with the port budgets counted from the blocks' registers,
+  `make pair_abutment_compare` compares the two on every block pin, and
+  `make pair_clock_bound` holds the pair's clock pins to the block's bound.
 - `make handoff` collects what chip integration needs into
   `build/handoff/`: the filled GDS, the LEF, the Liberty models at SS, TT
   and FF with their early views, SPEF at SS and FF, the final netlist with
@@ -220,7 +224,9 @@ the router's repair 28 min, final and GDS 12 min):
   levels, then `signoff run --release` on each level, and lists every
   part that failed (the pair's release run fails while its `tool:` row is
   open). From an empty `build/` it took 4 h 41 min on this machine in the
-  release run (`runs/release.rst`).
+  release 1.0 run (`runs/release.rst`); the comparison of every pin
+  through the views with flat timing adds about a second a pin to the
+  pair's flat timing runs, which now run four at a time.
 - `make units` (unit benches), `make mutants`, `make cases`.
 
 Run one make at a time on the flow: the stage stamps are safe side by side,
