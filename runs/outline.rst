@@ -106,3 +106,51 @@ The chain was started again from the clock ECO after each change. The
 run that went on to the final database ran every stage from the clock ECO
 under make, at commit 197c864 for the ECO stages and 3eec5b5 for the
 router's repair stage.
+
+Router's repair stage
+---------------------
+
+The repair's first round read eight register clock pins over 60 ps at TT
+(worst 77.3 ps on ``write_bank[447]``, leaf ``clknet_1_0__leaf__086493_``,
+and the two pins of ``clknet_1_1__leaf__086526_`` above) and moved both
+leaf drivers to the centre of their sinks, 44.9 and 35.7 um. The next
+round read 56.0 ps at worst and none over. ``u_ref0``'s clock pins no
+longer came up once the ECO had split the write clock off.
+
+Clock insertion: open
+---------------------
+
+The repair then read the insertion at SS (nominal, as the clock check
+reads it): ``clk`` 360.4 ps with 82.1 ps of skew and ``aclk`` 375.3 ps,
+against the specification's 350 ps and 80 ps. Release 1.0's chain read
+347.3 ps and 55.6 ps for ``clk`` and 333.5 ps for ``aclk`` at the same
+point. The cause lies in the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, slow corner (``cts.log``)
+     - release 1.0
+     - rebuild
+   * - ``clk`` as built: earliest, mean, latest sink (ps)
+     - 172.1, 287.8, 341.4
+     - 174.8, 285.3, 373.4
+   * - latest sink group mean that the balancing aims at (ps)
+     - 338.9, then 345.9
+     - 370.6, then 391.6
+   * - ``clk`` after balancing: earliest, mean, latest (ps)
+     - 317.6, 344.8, 363.8
+     - 367.5, 389.5, 411.3
+   * - ``aclk`` after balancing: earliest, mean, latest (ps)
+     - 338.7, 344.6, 352.6
+     - 384.9, 389.4, 398.7
+
+The tree builder's latest ``clk`` sinks came out 32 ps later on the new
+placement, and the stage balances both clocks up to the latest group's
+mean, so every register ends up about 45 ps later than in release 1.0.
+The latency ECO took 429 delay buffers out (64 in release 1.0), against a
+predicted insertion of 339.9 ps, and the router's repair moved five clock
+buffers that hung on long wires. Neither reaches 350 ps from there: the
+fix belongs in the tree stage (which sinks are latest on this placement,
+and a balancing target that does not follow them), and it needs a run
+from the tree, about four hours to the final database.
