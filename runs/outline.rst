@@ -122,9 +122,11 @@ Clock insertion: open
 
 The repair then read the insertion at SS (nominal, as the clock check
 reads it): ``clk`` 360.4 ps with 82.1 ps of skew and ``aclk`` 375.3 ps,
-against the specification's 350 ps and 80 ps. Release 1.0's chain read
-347.3 ps and 55.6 ps for ``clk`` and 333.5 ps for ``aclk`` at the same
-point. The cause lies in the clock tree stage:
+against the specification's 350 ps and 80 ps. After its moves in three
+rounds ``clk`` read 351.3 ps with 73.2 ps of skew, and ``aclk`` stayed at
+375.3 ps (362.7 ps at its earliest sink). Release 1.0's chain read 347.3
+ps and 55.6 ps for ``clk`` and 333.5 ps for ``aclk`` at the same point.
+The cause lies in the clock tree stage:
 
 .. list-table::
    :header-rows: 1
