@@ -3,19 +3,19 @@ ispr,bench_candidate_cycles,128
 ispr,bench_feeder_cycles,2
 ispr,bench_lanes,2
 ispr,candidate_lane_cycles,256
-ispr,cell_area_um2,15573.3
-ispr,core_area_um2,30013.4
-ispr,die_area_um2,30937
+ispr,cell_area_um2,15488.5
+ispr,core_area_um2,29979
+ispr,die_area_um2,30902.1
 ispr,excepted_endpoints,12
 ispr,exceptions,6
-ispr,hold_slack_ns,0.002725
+ispr,hold_slack_ns,0.002546
 ispr,max_delays_ns,3
 ispr,period_ns,1
-ispr,power_mw,101.05
-ispr,setup_slack_ns,0.012727
+ispr,power_mw,99.6035
+ispr,setup_slack_ns,0.018957
 ispr,synth_cells,97400
 ispr,timed_endpoints,80419
-ispr,wire_length_um,632448
+ispr,wire_length_um,628748
 ispr_pair,cell_area_um2,147.054
 ispr_pair,core_area_um2,69376
 ispr_pair,die_area_um2,70858.2
