@@ -133,34 +133,36 @@ arrivals and their spread, from the pin to the register clock pins:
      - skew (ps)
    * - ``clk``
      - SS
-     - 325.8
-     - 291.6 to 347.3
-     - 55.6
+     - 328.1
+     - 278.1 to 351.3
+     - 73.2
    * - ``aclk``
      - SS
-     - 326.1
-     - 320.0 to 333.5
-     - 13.5
+     - 366.8
+     - 362.7 to 375.3
+     - 12.6
    * - ``clk``
      - FF
-     - 223.7
-     - 201.9 to 245.5
-     - 43.7
+     - 223.0
+     - 187.0 to 257.6
+     - 70.7
    * - ``aclk``
      - FF
-     - 217.5
-     - 213.7 to 222.7
-     - 9.0
+     - 245.5
+     - 243.5 to 251.0
+     - 7.5
 
-These are the figures of the ``make clock_check`` run of release 1.0
-(commit 3906746, ``runs/release.rst``), in
-``build/views/clock_check/*.log``. Functional and shift mode read the
-same. They meet the block's own targets of 350 ps and 80 ps, with 2.7 ps
-to spare at SS on the transpose bank registers. They change with every
-rebuild of the block, and this table is the one place to update. The check reads the
-mode's SDC, which puts a ``BUFx2_ASAP7_75t_L`` driver on each clock pin,
-whereas the clock tree arcs of the Liberty models (Clock latency and
-derates, below) start from an ideal edge at the pin and read lower.
+These are the figures of ``make clock_check`` on the rebuild on the
+143.424 um outline (``runs/outline.rst``), in
+``build/views/clock_check/*.log``; functional and shift mode read the
+same. At SS they miss the block's own targets of 350 ps of insertion
+(``clk`` 351.3 ps at ``u_dly_src``'s read clock, ``aclk`` 375.3 ps) and
+80 ps of skew over both clocks (97.2 ps), which is open; release 1.0 read
+291.6 to 347.3 ps for ``clk`` and 320.0 to 333.5 ps for ``aclk`` at SS.
+They change with every rebuild of the block, and this table is the one
+place to update. The check reads the mode's SDC, which puts a
+``BUFx2_ASAP7_75t_L`` driver on each clock pin, whereas the models are
+written at the clock pin slews of Input slews below.
 
 Between instances, the skew at the clock pins adds directly to the feeder
 link. Each block meets a 530 ps budget with 30 ps of setup uncertainty, so a
@@ -181,13 +183,16 @@ than its ``clk`` pin only by as much as the block's slack on those paths
 allows. Hold takes the launching clock early and the capturing clock late,
 setup the reverse. With d the ``aclk`` pin arrival less the ``clk`` one,
 the late ``aclk`` arrival less the early ``clk`` arrival must stay at or
-under the larger bound below (the hold slack from ``clk`` to ``aclk``, or
-the setup slack from ``aclk`` to ``clk``), and the late ``clk`` arrival less
-the early ``aclk`` arrival at or under the smaller one taken positive (the
-setup slack from ``clk`` to ``aclk``, or the hold slack from ``aclk`` to
-``clk``). ``make clock_bound`` gives the range from the final database,
+under the upper end of d below (the smaller of the hold slack from ``clk``
+to ``aclk`` and the setup slack from ``aclk`` to ``clk``), and the late
+``clk`` arrival less the early ``aclk`` arrival at or under the lower end
+taken positive (the smaller of the setup slack from ``clk`` to ``aclk`` and
+the hold slack from ``aclk`` to ``clk``). ``make clock_bound`` gives the
+range from the final database,
 ``make pair_clock_bound`` holds the pair's pins to it, and both modes read
-the same.
+the same. The figures below come from the rebuild on the 143.424 um
+outline (``runs/outline.rst``), whose paths between the clocks keep the
+final stage's 12 ps of hold (12.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +202,12 @@ the same.
      - d to (ps)
      - the pair, late ``aclk`` less early ``clk`` / late ``clk`` less early ``aclk`` (ps)
    * - SS
-     - CB_SS_MIN
-     - CB_SS_MAX
+     - -91.4
+     - +39.8
      - CB_SS_PAIR
    * - FF
-     - CB_FF_MIN
-     - CB_FF_MAX
+     - -36.7
+     - +12.3
      - CB_FF_PAIR
 
 The arrivals are read at the first load behind each pin, which errs on
@@ -452,7 +457,8 @@ are derated by 5% whatever the chip assumes.
 
 Each model states in its ``comment`` attribute the mean early and late
 latency of the block's registers behind each clock pin, with the derates
-(for example ``clk 294.0/341.1 ps`` at SS on release 1.0's database). A
+(for example ``clk 295.6/343.5 ps, aclk 336.5/385.3 ps`` at SS on the
+rebuild's database). A
 parent that counts port budgets from the block's registers, as the pair's
 SDC does in flat timing, counts them from these figures through the models.
 The clock pins also carry ``min_clock_tree_path`` and

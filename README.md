@@ -20,30 +20,40 @@ databases of release 1.0 (commit 3906746, `runs/release.rst`), drawn by
 
 ## State
 
-**Release 1.0** is commit 3906746. A clean clone of it, with an empty
-build folder, ran one `make signoff` from synthesis to GDS, through
-every sign-off run and check, the hand-off and the release bars
-(`runs/release.rst`):
+**Release 1.0** is commit 3906746, the latest release (see Release). Its
+block is signed off on the 143.586 um outline, and its pair is not
+signed off, open only on its `tool:` slack row.
 
-- the block is **signed off**: `signoff run signoff/ispr.toml` ends
-  **SIGNOFF PASS ispr, 29 passed**, and so does its run with the
-  release bars (`--release`);
-- the pair is **not signed off**: its run ends **SIGNOFF OPEN ispr_pair,
-  28 passed**, open only on its `tool:` slack row, and its run with the
-  release bars therefore fails on that row. The row is open because the
-  sign-off command can't serve the design: the pair has no register of
-  its own, so the command counts its port budgets from the clock edge at
-  the pair's ports, while the blocks' registers see that edge about
-  385 ps later at SS. The pair's flat timing (both levels flat, budgets
-  from the registers) passes at SS and FF in both modes, and so does its
-  timing through the block's views;
-- the project's own checks all pass: the four-state check, the floorplan
-  check, scan shift through all eight chains (and the two bad inputs
-  fail), the clock check, the SLVT share, the view comparison at SS, TT
-  and FF in both modes, the pair's flat timing and abutment run, and the
-  hand-off's manifest.
+**Toward release 1.1**, the block's outline is 143.424 x 215.46 um, a
+whole number of sites and of the M1, M3, M5 and M7 track pitches, so that
+every copy in the chip's row lands on one grid; the models hold in a
+parent; and the chip gets a bound on the offset between the `clk` and
+`aclk` pins. A development chain rebuilt the block on the new outline from
+the released synthesis with the released flow, in a clone beside this
+checkout (`runs/outline.rst`):
 
-How it got there: the block was rebuilt from synthesis with a fix at the
+- the floorplan check's grid items fail on release 1.0's outline and pass
+  on the new one (55.29% at the floorplan);
+- the clock ECO and the router's repair needed three changes for two clock
+  nets of the new placement, and then held every register clock pin under
+  60 ps at TT (56.0 ps);
+- final database: setup +19.0 ps at SS, hold +2.5 ps at FF (release 1.0:
+  +12.7 and +2.7 ps); its recorded `signoff run` ends **SIGNOFF PASS ispr,
+  28 passed**, so the block on the new outline is signed off, with an IR
+  drop of 1.199% on VSS against 1.25% (release 1.0: 0.886%);
+- **open: clock insertion at SS**, `clk` 351.3 ps with 73.2 ps of skew and
+  `aclk` 375.3 ps against 350 ps (release 1.0: 347.3 and 333.5 ps). The
+  tree stage's latest `clk` sinks came out 32 ps later on the new
+  placement, and its balancing brought every register up to them; the fix
+  needs a run from the clock tree;
+- the models, tried on release 1.0's databases, come within 10 ps of flat
+  timing on every block pin of the pair apart from the eight unbuffered
+  scan links (`runs/models.rst`); PAIR_STATE.
+
+Release 1.1 has not been cut: its clean `make signoff` waits for the
+clock tree fix.
+
+How release 1.0 got there: the block was rebuilt from synthesis with a fix at the
 cause of each miss of the first pass (`runs/rebuild.rst`) and taken
 through its ECO stage (`runs/eco.rst`): a clock ECO for the clock pin slew
 at TT, a latency stage that takes delay buffers out of late clock
@@ -67,8 +77,11 @@ project's checks of the same databases. Figures marked "first pass" give the
 block's whole sign-off runs 3 and 4 of the routed block of commit 294439b
 (`runs/signoff_first.rst`) and the pair's run 2 on the tree of commit
 25cf0eb (`runs/pair_first.rst`). The locked limits set the IR split to
-1.25% in the block and 0.75% in the pair and fix the outline at
-143.586 x 215.46 um. The RTL is frozen (see RTL freeze below).
+1.25% in the block and 0.75% in the pair and the die area at most
+30,938 um2; release 1.0's outline was 143.586 x 215.46 um, and from
+release 1.1 it is 143.424 x 215.46 um. The RTL is frozen (see RTL freeze
+below). The first table gives release 1.0; the second gives the rebuild on
+the new outline where it differs or adds a target.
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
@@ -92,6 +105,30 @@ block's whole sign-off runs 3 and 4 of the routed block of commit 294439b
 | pair: sign-off checks of its own layout | routing clean, lvs passes, DRC deck 0 markers; SIGNOFF OPEN with slack on its `tool:` row only, so the release bars fail | release | met; slack open (`tool:`), not signed off |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
 | coverage 90% of lines and branches | 99.83% of lines, 99.27% of branches | release, coverage | met |
+
+Rebuild on the 143.424 um outline, development chain (a clone of this
+checkout; the block's stages up to the router's repair at commit 197c864,
+its repair stage at 3eec5b5; `runs/outline.rst`). Its block figures come
+from the block's recorded sign-off run (`signoff run --record`, now in
+`runs/signoff.csv`) and the project's checks of the same database; the
+models' comparison with flat timing on every pin was tried on release
+1.0's databases (`runs/models.rst`).
+
+| target (specification) | measured | where it comes from | state |
+|---|---|---|---|
+| an outline that every copy in a row lands on one grid with (*Integration notes*) | 143.424 x 215.46 um: 2,656 sites, 3,984 M1 and M3 tracks, 2,988 M5 tracks, 2,241 M7 tracks, 798 rows; 30,902 um2; the floorplan check's grid items fail on release 1.0's 143.586 um and pass here; 55.29% at the floorplan | `make floorplan_check`; `runs/excerpts/floorplan_grid.txt` | met |
+| block signed off | SIGNOFF PASS ispr, 28 passed (record not applicable in a recording run) | recorded sign-off run | met |
+| 1.0 GHz at SS, func | setup WNS +19.0 ps (release 1.0 +12.7 ps) | slack | met |
+| hold at every corner | +2.5 ps at FF in both modes (release 1.0 +2.7 ps; shrinks by 0.2 ps); 12.3 ps between `clk` and `aclk` after 125 threshold-voltage swaps | slack; final stage log | met |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS up to 351.3 ps (at `u_dly_src`'s read clock), aclk 362.7 to 375.3 ps, 97.2 ps between the earliest and latest register of both clocks; FF passes (release 1.0: 347.3 ps, 333.5 ps) | `make clock_check` | **not met**, open: the tree stage (`runs/outline.rst`, Clock insertion) |
+| clock pins at TT at most 60 ps (sign-off) | 56.0 ps (release 1.0 49.2 ps); after the clock ECO's and the router's repair's changes for two nets | clocks | met |
+| static IR drop 1.25% in the block | 1.199% on VSS (8.39 mV, at a clock buffer at (13.0, 138.2) um), 0.421% on VDD, at 99.60 mW (release 1.0 0.886%; shrinks, cause not read) | ir, power | met |
+| SLVT at most 28% of cells | 7.2% of 102,859 logic cells | `make check_vt_final` | met |
+| scan shift, eight chains | 8 chains shift through the final netlist; the broken netlist and the mixed chain fail as they must | `make scan_shift scan_shift_bad scan_chains_bad` | met |
+| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -91.4 to +39.8 ps at SS and from -36.7 to +12.3 ps at FF, both modes; PAIR_BOUND | `make clock_bound pair_clock_bound` | PAIR_BOUND_STATE |
+| block Liberty within 10 ps of the routed block | COMPARE_VIEWS | `make compare_views` | COMPARE_STATE |
+| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | release 1.0's databases, new models: 128 of 7,568 pin checks over 10 ps, all on the eight scan links that release 1.0's pair left unbuffered (-62.5 ps); elsewhere 10.0 ps at most. PAIR_COMPARE | `make pair_abutment_compare`; `runs/models.rst` | PAIR_COMPARE_STATE |
+| pair signed off | PAIR_SIGNOFF | PAIR_SIGNOFF_SRC | PAIR_SIGNOFF_STATE |
 
 What the sign-off command does not measure is covered by the project's own
 checks: the four-state check, the floorplan check, the scan shift
