@@ -270,6 +270,24 @@ placement, global-route or extracted parasitics as the stage has them.
      - sign-off routing 0; drc deck 0 in 66 sampled windows; every stage's log equal to the clean clone's chain, the final netlist byte for byte
      - 15,573 um2 of cells; IR 0.886%; 101.05 mW; clock check passes (SS 291.6 to 347.3 ps); views within 8.0 ps; pair flat and abutment pass
      - release.rst
+   * - models that hold in a parent, trials on release 1.0's databases (commits 836c344 and after): views at the parent's input slews with check values from the block's derated timing, budgets from the stated mean latency, every block pin compared path by path with flat timing
+     - views, comparison
+     -
+     -
+     -
+     -
+     -
+     - 128 of 7,568 pin checks over 10 ps, all on the unbuffered scan links (4,163 with release 1.0's models); ``compare_views`` within 3.3 ps at SS and FF
+     - models.rst
+   * - rebuild on the 143.424 um outline, development chain (a clone of commit b617a20 and later; released synthesis, stages from the floorplan; clock ECO and router's repair changed for two clock nets): final, GDS, the block's recorded sign-off run, the project's checks
+     - final database; SIGNOFF PASS ispr, 28 passed (recorded); clock check fails at SS
+     - +19.0 / 0 (sign-off, extracted)
+     - +525.4 (sign-off SS)
+     - +2.5 / +2.5 (sign-off FF), 125 swaps in func; 12.3 between the clocks
+     - none
+     - detailed route 0 after 8 iterations (31 min); sign-off routing and drc pass
+     - 15,488 um2 of cells; IR 1.199% (VSS); 99.60 mW; TT clock pins 56.0 ps; clk at SS up to 351.3 ps, aclk 375.3 ps, skew 97.2 ps
+     - outline.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.
