@@ -643,13 +643,14 @@ wrapper through which ``flow/views.tcl`` reads a mode for the models.
 Open items
 ----------
 
-Release 1.0 (commit 3906746, ``runs/release.rst``): the block is signed
-off, its sign-off run and its run with the release bars ending SIGNOFF
-PASS. The pair built on it ends SIGNOFF OPEN, open only on the row that
-the sign-off command can't serve, and is therefore not signed off; its
-flat timing and its timing through the models pass at SS and FF in both
-modes. The items below bear on integration, each with the run that gave
-its figure. ``signoff/pending`` holds every open sign-off item.
+Release 1.0 (commit 3906746, ``runs/release.rst``) is the latest release:
+its block is signed off on the 143.586 um outline, and its pair ends
+SIGNOFF OPEN, open only on the row that the sign-off command can't serve.
+The rebuild on the 143.424 um outline (``runs/outline.rst``) is signed off
+as a block but misses the block's own clock insertion target at SS, so
+release 1.1 waits for it. The items below bear on integration, each with
+the run that gave its figure. ``signoff/pending`` holds every open
+sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -658,43 +659,32 @@ its figure. ``signoff/pending`` holds every open sign-off item.
      - figure
      - run
      - pending row
-   * - hold between ``aclk`` and ``clk`` inside the block, in a parent
-     - the parent's trees to the two clock pins share no path, so its
-       derates add up on the block's paths between the clocks: in the
-       pair, about 8 ps worse than alone (hold -2.1 ps at FF before the
-       final stage kept 12 ps there, +2.7 ps in the release). A chip tree
-       whose ``clk`` and ``aclk`` branches run apart for more than the
-       pair's (about 40 ps at FF) eats into those 12 ps: time these paths
-       flat at the chip
-     - ``make pair_flat_timing`` of the release; ``runs/eco.rst``, Hold of
-       the pair's flat timing
-     - none (the project's own check passes)
+   * - clock insertion and skew at SS
+     - ``clk`` up to 351.3 ps and ``aclk`` 362.7 to 375.3 ps against
+       350 ps, 97.2 ps of skew over both clocks against 80 ps; FF passes.
+       The tree stage's latest ``clk`` sinks came out 32 ps later on the
+       new placement and its balancing brought every register up to them
+     - ``make clock_check`` of the rebuild
+     - none (the project's own check fails)
    * - the pair's port budgets in sign-off
      - sign-off counts them from the clock edge at the pair's ports, while
-       the models' arcs include the blocks' insertion (about 325 ps at SS
+       the models' arcs include the blocks' insertion (about 330 ps at SS
        behind the pins, and the pair's tree about 60 ps ahead of them), so
-       port paths read up to that much short there. Flat timing (func SS
-       setup +12.7 ps, FF hold +2.7 ps) and timing through the models with
-       the budgets counted from the blocks' registers (func SS setup
-       +95.2 ps, FF hold +25.6 ps) pass
-     - release
+       port paths read up to that much short there. PAIR_SLACK_ITEM
+     - PAIR_SLACK_RUN
      - ``ispr_pair:slack`` (``tool:``)
    * - timing through the models against flat timing
-     - on the worst ten block pins of each check, 83 rows differ by more
-       than 10 ps, the models optimistic by up to 42 ps (input setup at
-       SS) and 29 ps (input hold); without derates on either side, 28
-       rows and up to 26.7 ps. The parent's derate does not reach the
-       models' check arcs; the models' clock-tree arcs start from an ideal
-       edge and read the insertion about 23 ps short of a register near
-       the mean behind the pair's clock buffer; the reset ports' arcs take
-       an ideal input edge (``runs/abutment.rst``, On the release's
-       databases, pin by pin; one path of each group read). Close the
-       chip's port paths flat, or keep that much margin on them
-     - ``make pair_abutment_compare`` of the release, and a probe without
-       derates
+     - PAIR_COMPARE_ITEM
+     - ``make pair_abutment_compare`` of the rebuild; ``runs/models.rst``
      - none
-   * - clock check margin
-     - ``clk`` at SS reaches 347.3 ps against 350 ps on the transpose
-       banks' registers (2.7 ps)
-     - ``make clock_check`` of the release
+   * - IR drop margin in the block
+     - 1.199% on VSS against 1.25% at a clock buffer near the west edge
+       (release 1.0: 0.886%); the cause has not been read
+     - the rebuild's recorded sign-off run
+     - none
+   * - input slews
+     - the models hold for the slews of Input slews; a chip that drives a
+       pin much slower (an unbuffered scan link) must buffer it or keep
+       margin
+     - ``runs/models.rst``
      - none

@@ -132,28 +132,39 @@ buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 
 # Scan link buffers. Each chain runs from a scan_out pin of u_ispr0 over the
-# north edge to the scan_in pin of u_ispr1, about 140 um, where the block's
-# port buffer gave the wire a 330 ps edge at SS. A buffer beside each
-# scan_in pin gives it the edge of a port buffer, as the block's views take.
+# north edge to the scan_in pin of u_ispr1, about 140 um. The block's port
+# buffer gave that wire a 330 ps edge at SS in release 1.0, over the
+# 320 ps limit at any cell input, and the block's views assume the edge of
+# a port buffer at scan_in. So a buffer beside the scan_out pin drives the
+# wire, and another beside the scan_in pin drives the pin.
+set west_block [$block findInst u_ispr0]
 set east_block [$block findInst u_ispr1]
 foreach iterm [$east_block getITerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} continue
   set link [$iterm getNet]
-  set drivers [lmap other [$link getITerms] {
-    expr {[$other getInst] ne $east_block && [$other isOutputSignal] ? [$other getInst] : [continue]}
+  set sources [lmap other [$link getITerms] {
+    expr {[$other getInst] ne $east_block && [$other isOutputSignal] ? $other : [continue]}
   }]
-  if {[llength $drivers] != 1 || [[lindex $drivers 0] getName] ne "u_ispr0"} {
+  if {[llength $sources] != 1 || [[lindex $sources 0] getInst] ne $west_block} {
     utl::error FLW 104 "[$link getName] into u_ispr1 scan_in\[$index\] is not driven by u_ispr0 alone"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] scan_link$index]
-  set driven [odb::dbNet_create $block scan_link${index}_out]
+  set source [lindex $sources 0]
+  set master [[ord::get_db] findMaster $input_buffer]
+  set near_source [odb::dbInst_create $block $master scan_link${index}_west]
+  set near_sink [odb::dbInst_create $block $master scan_link${index}_east]
+  set wire [odb::dbNet_create $block scan_link${index}_wire]
+  set driven [odb::dbNet_create $block scan_link${index}_pin]
   $iterm disconnect
   $iterm connect $driven
-  [$buffer findITerm A] connect $link
-  [$buffer findITerm Y] connect $driven
-  lassign [block_pin_side $iterm] edge layer position
-  if {$edge ne "north"} { utl::error FLW 105 "u_ispr1 scan_in\[$index\] is on the $edge edge, not the north" }
-  place_cell_near $buffer $position [expr {$block_top + 4 * $row_height}]
+  [$near_source findITerm A] connect $link
+  [$near_source findITerm Y] connect $wire
+  [$near_sink findITerm A] connect $wire
+  [$near_sink findITerm Y] connect $driven
+  foreach buffer [list $near_source $near_sink] pin [list $source $iterm] {
+    lassign [block_pin_side $pin] edge layer position
+    if {$edge ne "north"} { utl::error FLW 105 "[[$pin getMTerm] getName] of [[$pin getInst] getName] is on the $edge edge, not the north" }
+    place_cell_near $buffer $position [expr {$block_top + 4 * $row_height}]
+  }
 }
 global_connect
 
