@@ -279,10 +279,12 @@ returns its input L cycles later, inverted when L is odd, which is the case
 for all eight chains of one block. The pair links ``scan_out`` of
 ``u_ispr0`` to ``scan_in`` of ``u_ispr1``, chain by chain, so each of its
 chains has an even length and does not invert. Each link crosses a block
-width over the north edge, and the pair drives it into ``scan_in`` through
-a BUFx4f beside the pin (``scan_link0`` to ``scan_link7``), so that the pin
-sees the edge that the models assume (Input slews). The chip needs the
-same for every link of the row. A row of four linked the same
+width over the north edge, so the pair puts a BUFx4f beside the
+``scan_out`` pin to drive the wire and another beside the ``scan_in`` pin
+to drive the pin, which then sees the edge that the models assume (Input
+slews). The block's own port buffer alone gives the wire a 330 ps edge at
+SS, over the 320 ps limit of a cell input. The chip needs the same for
+every link of the row. A row of four linked the same
 way gives chains of 348 and 8,844 flops. The chain order of each block is in
 the flow's chain report (``reports/scan_chains_cts.txt``), and ``make
 scan_shift`` shifts a pattern through all eight chains of the final netlist.

@@ -65,10 +65,13 @@ BUFx6f on an output, which drives the board's 5 or 10 fF.
 
 The scan chains run from each ``scan_out`` pin of ``u_ispr0`` over the north
 edge to the ``scan_in`` pin of ``u_ispr1``, about 140 um. The block's own
-port buffer gave that wire a 330 ps edge at SS in release 1.0, and the
-block's views assume the edge of a port buffer at ``scan_in``, so the
-floorplan puts a BUFx4f four rows above each ``scan_in`` pin of ``u_ispr1``
-to drive it (``scan_link0`` to ``scan_link7``).
+port buffer gave that wire a 330 ps edge at SS in release 1.0, over the
+320 ps that any cell input allows, and the block's views assume the edge
+of a port buffer at ``scan_in``. So the floorplan puts a BUFx4f four rows
+above each ``scan_out`` pin of ``u_ispr0`` to drive the wire
+(``scan_link0_west`` to ``scan_link7_west``) and another above each
+``scan_in`` pin of ``u_ispr1`` to drive the pin (``scan_link0_east`` and
+so on). With the second alone, its input saw 329 ps at SS.
 
 Clock distribution
 ------------------
