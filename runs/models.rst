@@ -93,9 +93,11 @@ both checks (7,568 pin checks in four runs).
 The scan links of release 1.0's pair run 140 um from ``u_ispr0``'s
 ``scan_out`` to ``u_ispr1``'s ``scan_in`` with a 330 ps edge, against a
 model that takes one slew for its input. The pair now buffers each link
-beside the ``scan_in`` pin (``flow/pair/floorplan.tcl``), so that the pin
-sees a port buffer's edge, as the model assumes. The rebuilt pair shows
-whether that closes the links (``runs/outline.rst``).
+at both ends (``flow/pair/floorplan.tcl``), so that the ``scan_in`` pin
+sees a port buffer's edge, as the model assumes; a buffer at the
+``scan_in`` end alone saw 329 ps at its own input, over the 320 ps limit
+(the first pair on the rebuilt block, whose sign-off run was stopped). The
+rebuilt pair shows whether that closes the links (``runs/outline.rst``).
 
 ``make compare_views`` on the same trial views, with the block timed at
 the models' slews and derates: worst 3.3 ps (functional SS), 2.6 ps
