@@ -171,6 +171,18 @@ and the pin order, listed with their sha256 in `MANIFEST`.
   than flat timing (`runs/abutment.rst`); the cell count, about twice the
   estimate; 2.7 ps of margin on the clock check at SS.
 
+**Release 1.1** has not been cut. It is to carry the 143.424 um outline,
+the models that hold in a parent and the bound between the clock pins,
+from a clean `make signoff` at its commit, as 1.0 did. Against release
+1.0 the rebuild changed the clock ECO (a slow clock buffer is upsized, and
+a split-off buffer takes the loads beside its pins), the router's repair
+stage (a clock driver moves to the centre of its clock sinks), the views
+(input slews, check values from the block's derated timing, the stated
+mean latency), the comparison with flat timing (every pin, path by path),
+the pair's placement of its blocks (`place_macro`), its M9 and bump
+pitch, and its scan link buffers. What holds it back is the clock
+insertion at SS (see State).
+
 ## RTL freeze
 
 The RTL was frozen at commit 8666eb0, after the block and the pair had been
