@@ -133,12 +133,17 @@ buffer_ports -outputs -buffer_cell $output_buffer
 
 # Scan link buffers. Each chain runs from a scan_out pin of u_ispr0 over the
 # north edge to the scan_in pin of u_ispr1, about 140 um. The block's port
-# buffer gave that wire a 330 ps edge at SS in release 1.0, over the
-# 320 ps limit at any cell input, and the block's views assume the edge of
-# a port buffer at scan_in. So a buffer beside the scan_out pin drives the
-# wire, and another beside the scan_in pin drives the pin.
+# buffer gave that wire a 330 ps edge at SS in release 1.0, over the 320 ps
+# limit at any cell input, and the block's views assume the edge of a port
+# buffer at scan_in. So a buffer beside the scan_out pin drives the link,
+# repeaters at most scan_repeat um apart carry it, and a buffer beside the
+# scan_in pin drives the pin. A BUFx4f alone over the 140 um still gave
+# 326 ps at the far buffer's input.
+set scan_repeat 50.0
 set west_block [$block findInst u_ispr0]
 set east_block [$block findInst u_ispr1]
+set master [[ord::get_db] findMaster $input_buffer]
+set buffer_y [expr {$block_top + 4 * $row_height}]
 foreach iterm [$east_block getITerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} continue
   set link [$iterm getNet]
@@ -148,23 +153,24 @@ foreach iterm [$east_block getITerms] {
   if {[llength $sources] != 1 || [[lindex $sources 0] getInst] ne $west_block} {
     utl::error FLW 104 "[$link getName] into u_ispr1 scan_in\[$index\] is not driven by u_ispr0 alone"
   }
-  set source [lindex $sources 0]
-  set master [[ord::get_db] findMaster $input_buffer]
-  set near_source [odb::dbInst_create $block $master scan_link${index}_west]
-  set near_sink [odb::dbInst_create $block $master scan_link${index}_east]
-  set wire [odb::dbNet_create $block scan_link${index}_wire]
-  set driven [odb::dbNet_create $block scan_link${index}_pin]
-  $iterm disconnect
-  $iterm connect $driven
-  [$near_source findITerm A] connect $link
-  [$near_source findITerm Y] connect $wire
-  [$near_sink findITerm A] connect $wire
-  [$near_sink findITerm Y] connect $driven
-  foreach buffer [list $near_source $near_sink] pin [list $source $iterm] {
+  set ends {}
+  foreach pin [list [lindex $sources 0] $iterm] {
     lassign [block_pin_side $pin] edge layer position
     if {$edge ne "north"} { utl::error FLW 105 "[[$pin getMTerm] getName] of [[$pin getInst] getName] is on the $edge edge, not the north" }
-    place_cell_near $buffer $position [expr {$block_top + 4 * $row_height}]
+    lappend ends $position
   }
+  lassign $ends west_x east_x
+  set segments [expr {max(1, int(ceil(abs($east_x - $west_x) / $scan_repeat)))}]
+  $iterm disconnect
+  set net $link
+  for {set step 0} {$step <= $segments} {incr step} {
+    set buffer [odb::dbInst_create $block $master scan_link${index}_$step]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_link${index}_net$step]
+    [$buffer findITerm Y] connect $net
+    place_cell_near $buffer [expr {$west_x + ($east_x - $west_x) * $step / double($segments)}] $buffer_y
+  }
+  $iterm connect $net
 }
 global_connect
 
