@@ -204,11 +204,11 @@ final stage's 12 ps of hold (12.3 ps at FF).
    * - SS
      - -91.4
      - +39.8
-     - CB_SS_PAIR
+     - -2.7 to -1.2 / 18.1 to 19.4
    * - FF
      - -36.7
      - +12.3
-     - CB_FF_PAIR
+     - -4.2 to -2.8 / 13.2 to 14.4
 
 The arrivals are read at the first load behind each pin, which errs on
 the safe side by the block's own spread there (1.4 to 3.0 ps). The bound
@@ -672,11 +672,19 @@ sign-off item.
      - sign-off counts them from the clock edge at the pair's ports, while
        the models' arcs include the blocks' insertion (about 330 ps at SS
        behind the pins, and the pair's tree about 60 ps ahead of them), so
-       port paths read up to that much short there. PAIR_SLACK_ITEM
-     - PAIR_SLACK_RUN
+       port paths read up to that much short there (output setup -329.6 ps,
+       hold -330.4 ps at SS). Flat timing (func SS setup +19.0 ps, FF hold
+       +2.5 ps) and timing through the models with the budgets counted from
+       the blocks' registers (func SS setup +77.2 ps, FF hold +13.3 ps)
+       pass
+     - the rebuild's pair, recorded sign-off run
      - ``ispr_pair:slack`` (``tool:``)
    * - timing through the models against flat timing
-     - PAIR_COMPARE_ITEM
+     - 24 of 7,568 pin checks differ by more than 10 ps, by 13.0 ps at
+       most: ``u_ispr0``'s feeder inputs from the pair's west edge at SS,
+       where flat timing reads up to 13.0 ps more setup slack and 10.4 ps
+       less hold slack than the models; the cause has not been read. Every
+       other pin agrees within 10 ps
      - ``make pair_abutment_compare`` of the rebuild; ``runs/models.rst``
      - none
    * - IR drop margin in the block

@@ -156,3 +156,61 @@ buffers that hung on long wires. Neither reaches 350 ps from there: the
 fix belongs in the tree stage (which sinks are latest on this placement,
 and a balancing target that does not follow them), and it needs a run
 from the tree, about four hours to the final database.
+
+Sign-off and checks of the rebuild
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - rebuild
+   * - block sign-off (recorded run)
+     - PASS, 29 passed
+     - PASS, 28 passed (record not applicable when recording)
+   * - setup at SS / hold at FF (ps)
+     - +12.7 / +2.7
+     - +19.0 / +2.5 (125 hold swaps in func)
+   * - IR drop, VSS / VDD
+     - 0.886% / 0.421%
+     - 1.199% / 0.421% (at a clock buffer at (13.0, 138.2) um; not read)
+   * - power at TT
+     - 101.05 mW
+     - 99.60 mW
+   * - clock pins at TT
+     - 49.2 ps
+     - 56.0 ps
+   * - clock check at SS
+     - passes (clk 347.3 ps, aclk 333.5 ps)
+     - fails (clk 351.3 ps, aclk 375.3 ps, skew 97.2 ps over both); FF passes
+   * - SLVT, scan shift, floorplan check
+     - pass
+     - pass (7.2%; 8 chains; bad inputs fail as they must)
+   * - ``compare_views``, worst of SS, TT, FF
+     - 8.0 ps
+     - 3.9 ps
+   * - clock offset bound (aclk less clk)
+     - none
+     - -91.4 to +39.8 ps at SS, -36.7 to +12.3 ps at FF; the pair inside
+   * - pair sign-off (recorded run)
+     - OPEN, 28 passed, slack on its ``tool:`` row
+     - OPEN, 27 passed, slack on its ``tool:`` row (lock not applicable in the clone)
+   * - pair flat timing, func SS setup / FF hold (ps)
+     - +12.7 / +2.7
+     - +19.0 / +2.5
+   * - models against flat timing, every pin
+     - 4,163 of 7,568 over 10 ps
+     - 24 of 7,568, at most 13.0 ps, ``u_ispr0``'s feeder inputs at SS
+
+The first pair on the rebuilt block buffered each scan link beside
+``scan_in`` only, and its sign-off run failed ``electrical`` at that
+buffer's input (329 ps against 320 ps); a second with a buffer at each end
+still read 326 ps at the far buffer over the 140 um. The pair now puts
+repeaters at most 50 um apart on each link, and its sign-off run passes
+``electrical``. Both earlier runs were stopped; the figures above are the
+third pair's (commit 118875c). ``runs/excerpts/models_compare_rebuild.txt``
+holds its comparison with flat timing.
+
+Not done here: release 1.1's clean run, the pair's and block's runs with
+the release bars, and the layout pictures, which still show release 1.0.

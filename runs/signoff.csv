@@ -16,16 +16,16 @@ ispr,setup_slack_ns,0.018957
 ispr,synth_cells,97400
 ispr,timed_endpoints,80419
 ispr,wire_length_um,628748
-ispr_pair,cell_area_um2,147.054
-ispr_pair,core_area_um2,69376
-ispr_pair,die_area_um2,70858.2
+ispr_pair,cell_area_um2,152.303
+ispr_pair,core_area_um2,69301.7
+ispr_pair,die_area_um2,70782.8
 ispr_pair,excepted_endpoints,8
 ispr_pair,exceptions,6
-ispr_pair,hold_slack_ns,-0.27933
+ispr_pair,hold_slack_ns,-0.330405
 ispr_pair,max_delays_ns,3
 ispr_pair,period_ns,1
-ispr_pair,power_mw,202.44
-ispr_pair,setup_slack_ns,-0.28439
+ispr_pair,power_mw,199.575
+ispr_pair,setup_slack_ns,-0.329556
 ispr_pair,synth_cells,4
 ispr_pair,timed_endpoints,1682
-ispr_pair,wire_length_um,8604.62
+ispr_pair,wire_length_um,8592.72

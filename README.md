@@ -48,7 +48,11 @@ checkout (`runs/outline.rst`):
   needs a run from the clock tree;
 - the models, tried on release 1.0's databases, come within 10 ps of flat
   timing on every block pin of the pair apart from the eight unbuffered
-  scan links (`runs/models.rst`); PAIR_STATE.
+  scan links (`runs/models.rst`). On the rebuilt block and its pair, whose scan
+  links are now buffered, 24 of 7,568 pin checks differ by more than
+  10 ps, by 13.0 ps at most, all on `u_ispr0`'s feeder inputs at SS; the
+  pair's flat timing passes in all four runs and its sign-off run ends
+  SIGNOFF OPEN on its `tool:` slack row alone.
 
 Release 1.1 has not been cut: its clean `make signoff` waits for the
 clock tree fix.
@@ -125,10 +129,10 @@ models' comparison with flat timing on every pin was tried on release
 | static IR drop 1.25% in the block | 1.199% on VSS (8.39 mV, at a clock buffer at (13.0, 138.2) um), 0.421% on VDD, at 99.60 mW (release 1.0 0.886%; shrinks, cause not read) | ir, power | met |
 | SLVT at most 28% of cells | 7.2% of 102,859 logic cells | `make check_vt_final` | met |
 | scan shift, eight chains | 8 chains shift through the final netlist; the broken netlist and the mixed chain fail as they must | `make scan_shift scan_shift_bad scan_chains_bad` | met |
-| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -91.4 to +39.8 ps at SS and from -36.7 to +12.3 ps at FF, both modes; PAIR_BOUND | `make clock_bound pair_clock_bound` | PAIR_BOUND_STATE |
-| block Liberty within 10 ps of the routed block | COMPARE_VIEWS | `make compare_views` | COMPARE_STATE |
-| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | release 1.0's databases, new models: 128 of 7,568 pin checks over 10 ps, all on the eight scan links that release 1.0's pair left unbuffered (-62.5 ps); elsewhere 10.0 ps at most. PAIR_COMPARE | `make pair_abutment_compare`; `runs/models.rst` | PAIR_COMPARE_STATE |
-| pair signed off | PAIR_SIGNOFF | PAIR_SIGNOFF_SRC | PAIR_SIGNOFF_STATE |
+| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -91.4 to +39.8 ps at SS and from -36.7 to +12.3 ps at FF, both modes; the pair's pins: late aclk less early clk -4.2 to -1.2 ps, late clk less early aclk 13.2 to 19.4 ps | `make clock_bound pair_clock_bound` | met |
+| block Liberty within 10 ps of the routed block | every port figure within 3.9 ps at SS, 3.3 ps at TT and 3.2 ps at FF in func mode, 2.2, 2.0 and 1.8 ps in shift mode, with the block timed at the views' slews and derates | `make compare_views` | met |
+| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | release 1.0's databases, new models: 128 of 7,568 pin checks over 10 ps, all on the eight scan links that release 1.0's pair left unbuffered (-62.5 ps); elsewhere 10.0 ps at most. The rebuild and its pair (scan links buffered): 24 of 7,568 over 10 ps, all on `u_ispr0/fin_data` and `fin_valid` at SS, flat up to 13.0 ps better on setup and 10.4 ps worse on hold; cause not read (`runs/excerpts/models_compare_rebuild.txt`) | `make pair_abutment_compare`; `runs/models.rst` | not met by 3 ps on 24 pin checks, listed |
+| pair signed off | SIGNOFF OPEN ispr_pair, 27 passed, open on slack (its `tool:` row): output setup -329.6 ps, hold -330.4 ps at SS from the budgets' reference; IR 0.335%, 199.6 mW; flat timing passes (func SS setup +19.0 ps, FF hold +2.5 ps; shift SS +483.1 ps) and so does the run through the views (func SS +77.2 ps, FF hold +13.3 ps) | the pair's recorded sign-off run; `make pair_flat_timing pair_abutment` | open on the `tool:` row, not signed off |
 
 What the sign-off command does not measure is covered by the project's own
 checks: the four-state check, the floorplan check, the scan shift
