@@ -349,12 +349,36 @@ proc flatten_clock_gates {and_name} {
   utl::info FLW 82 "$count clock gates taken from behind another gate"
 }
 
-# A clock gate with more than max_sinks registers becomes several copies,
+# A clock gate with more than max_sinks registers, or whose registers
+# spread further than max_extent (um) in x or y, becomes several copies,
 # each serving the registers of one patch of the die. Under one gate the
 # 2,174 registers of reconstruction took a subtree of their own that set
-# the latest leaf of the whole tree. The copies share the gate's clock,
-# enable and test enable, so the gated clock is the same.
-proc split_clock_gates {max_sinks} {
+# the latest leaf of the whole tree. The registers are halved at the median
+# of the longer side of their box until each part is within both limits;
+# a part of fewer than min_sinks is not halved for its extent. The copies
+# share the gate's clock, enable and test enable, so the gated clock is the
+# same, and each gate, the original too, stands at the centre of its part.
+# Cut into columns by count alone, the parts were strips of the block's
+# full height (u_fdst: 387 registers over 207 um in y, behind a gate at
+# their middle), and on the 143.424 um outline the tree stage's latest
+# leaves lay at the ends of such a strip, 32 ps later than on 1.0.
+proc split_sink_group {loads max_sinks max_extent min_sinks} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set count [llength $loads]
+  if {$count <= $max_sinks && ($count < $min_sinks || max($width, $height) <= $max_extent)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {$count / 2}]
+  return [concat [split_sink_group [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_extent $min_sinks] \
+            [split_sink_group [lrange $sorted $half end] $max_sinks $max_extent $min_sinks]]
+}
+
+proc split_clock_gates {max_sinks max_extent min_sinks} {
   set block [ord::get_db_block]
   set split 0
   set added 0
@@ -368,48 +392,44 @@ proc split_clock_gates {max_sinks} {
         lappend loads [list $x $y $iterm]
       }
     }
-    set count [llength $loads]
-    if {$count <= $max_sinks} continue
-    set parts [expr {int(ceil($count / double($max_sinks)))}]
-    set columns [expr {int(ceil(sqrt($parts)))}]
-    set rows [expr {int(ceil($parts / double($columns)))}]
-    set per_column [expr {int(ceil($count / double($columns)))}]
-    set groups {}
-    set sorted [lsort -integer -index 0 $loads]
-    for {set column 0} {$column < $columns} {incr column} {
-      set strip [lsort -integer -index 1 [lrange $sorted [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-      set per_row [expr {int(ceil([llength $strip] / double($rows)))}]
-      for {set row 0} {$row < $rows} {incr row} {
-        set group [lrange $strip [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
-        if {[llength $group]} { lappend groups $group }
-      }
-    }
-    # the first group keeps the original gate
+    if {[llength $loads] == 0} continue
+    set groups [split_sink_group $loads $max_sinks $max_extent $min_sinks]
     set index 0
-    foreach group [lrange $groups 1 end] {
-      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
-      set net [odb::dbNet_create $block [$gated getName]_copy$index]
-      $net setSigType CLOCK
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    foreach group $groups {
+      if {$index == 0} {
+        # the first part keeps the original gate
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy[expr {$index - 1}]]
+        set net [odb::dbNet_create $block [$gated getName]_copy[expr {$index - 1}]]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$gate findITerm GCLK] connect $net
       }
-      [$copy findITerm GCLK] connect $net
       set sum_x 0
       set sum_y 0
       foreach load $group {
         lassign $load x y iterm
-        $iterm disconnect
-        $iterm connect $net
+        if {$index > 0} {
+          $iterm disconnect
+          $iterm connect $net
+        }
         incr sum_x $x
         incr sum_y $y
       }
-      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $copy setPlacementStatus PLACED
+      if {[llength $groups] > 1} {
+        $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $gate setPlacementStatus PLACED
+      }
       incr index
-      incr added
     }
-    incr split
+    if {[llength $groups] > 1} {
+      incr split
+      incr added [expr {[llength $groups] - 1}]
+    }
   }
   global_connect
-  utl::info FLW 85 "$split clock gates above $max_sinks registers split into $added more copies"
+  utl::info FLW 85 "$split clock gates above $max_sinks registers or $max_extent um split into $added more copies"
 }

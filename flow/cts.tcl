@@ -20,8 +20,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Hung on the nearest free-running register leaf instead, the west SRAMs
 # drew their clock over 90 um of wire and set the latest arrival (440 ps).
 flatten_clock_gates $clock_enable_and
+# A gate's registers are also split when they spread over more than
+# clock_gate_max_extent um, unless fewer than two leaf clusters remain.
+# On the 143.424 um outline's placement, with count alone, the tree
+# stage's latest group (mean before balancing) was 370.6 ps, under a gate
+# whose 387 registers ran 207 um up the west edge. With 40, 60 and 90 um
+# it was 336.9, 349.9 and 316.5 ps; at 40 and 60 the latest leaves hung
+# below a gate (_168328_) whose own clock pin came 89 ps after its leaf
+# buffer at the far end of that buffer's cluster, which the split does not
+# decide. 90 um is kept: its latest group lies under a gate's copy at the
+# north-west corner, 49 ps after its leaf buffer (runs/outline.rst).
 set clock_gate_max_sinks 500
-split_clock_gates $clock_gate_max_sinks
+set clock_gate_max_extent 90
+set clock_gate_min_split [expr {2 * $clock_cluster_size}]
+split_clock_gates $clock_gate_max_sinks $clock_gate_max_extent $clock_gate_min_split
 size_clock_gates $clock_gate_large $clock_gate_small $clock_gate_threshold
 detailed_placement
 
