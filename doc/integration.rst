@@ -471,7 +471,14 @@ Input slews
 
 A model's setup and hold values and its clock-to-output tables have no
 input slew axis, so each model holds for one slew at each input pin, the
-one that the pair delivers there. ``constraints/ispr_views.sdc`` sets them,
+one that the pair delivers there. The feeder inputs are the exception. In
+a row each is driven either by the neighbour's feeder output or, at the
+row's first block (``fin_*``) and last block (``fout_ready``), by a port
+buffer of the chip, so their setup and hold arcs are tables over the
+input's own transition with two points: the port buffer's slew of the
+last row below and the neighbour's output slew. The two points are up to
+13.4 ps apart at SS (the slower edge delays the data into the block). The
+reader interpolates between them and extends the line beyond them. ``constraints/ispr_views.sdc`` sets them,
 and ``flow/views.tcl`` writes the slews of each model beside it
 (``ispr_ss_func_inputs.sdc`` and so on, in the hand-off).
 
@@ -504,11 +511,12 @@ and ``flow/views.tcl`` writes the slews of each model beside it
      - 91, 110
      - the same
    * - ``fin_*``, ``fout_ready``
-     - the neighbour's output
-     -
-     -
+     - the neighbour's output, and 12
+     - the neighbour's output, and 9
+     - the neighbour's output, and 7
      - the slew that the block's own ``fout_*`` (``fin_ready``) output gives
-       into the input's load, up to 67.5 ps at SS
+       into the input's load, up to 69.1 ps at SS; and a port buffer beside
+       the pin (the setup and hold arcs are tables over both)
    * - every other input, ``scan_in`` included
      - 12
      - 9

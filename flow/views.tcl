@@ -293,23 +293,60 @@ dict for {arc edges} $arcs {
   dict set by_input $input $clock $arc $edges
 }
 set clocks [lmap clock [all_clocks] {sta::get_name $clock}]
-set check_values {}
-set tables 0
-set largest_change 0.0
-dict for {input related} $by_input {
-  dict for {launch input_arcs} $related {
-    foreach clock $clocks { unset_input_delay -clock $clock [get_ports $input] }
-    set_input_delay 0 -clock $launch [get_ports $input]
-    dict for {arc edges} $input_arcs {
-      lassign $arc input clock type
-      set bounded [expr {[dict exists $bounded_resets $input] && [regexp {^(setup|recovery)} $type]}]
-      foreach edge $edges {
-        dict set check_values $arc ${edge}_constraint [check_value $input $clock $type $edge $bounded]
-        incr tables
+
+# Feeder inputs at two slews
+# A feeder input has two kinds of driver in a row: the neighbour's feeder
+# output, and at the row's first block (fin_*) or last block (fout_ready) a
+# port buffer of the parent. Written at the neighbour's slew alone, the
+# pair's first block read its fin_data paths 10 to 13 ps better on setup
+# and 10.4 ps worse on hold in flat timing than through the model at SS,
+# where the pair's port buffer gives about 12 ps against the neighbour's
+# 50 ps. Their setup and hold arcs are therefore tables over the input's
+# own transition, with one value at the port buffer's slew and one at the
+# neighbour's; between them and beyond, the reader interpolates.
+proc compute_checks {inputs slews_of} {
+  global by_input clocks bounded_resets
+  set values {}
+  foreach input $inputs {
+    if {$slews_of ne ""} {
+      foreach rf {rise fall} {
+        set_input_transition -$rf [dict get $slews_of $input $rf] [get_ports $input]
+      }
+    }
+    dict for {launch input_arcs} [dict get $by_input $input] {
+      foreach clock $clocks { unset_input_delay -clock $clock [get_ports $input] }
+      set_input_delay 0 -clock $launch [get_ports $input]
+      dict for {arc edges} $input_arcs {
+        lassign $arc input clock type
+        set bounded [expr {[dict exists $bounded_resets $input] && [regexp {^(setup|recovery)} $type]}]
+        foreach edge $edges {
+          dict set values $arc ${edge}_constraint [check_value $input $clock $type $edge $bounded]
+        }
       }
     }
   }
+  return $values
 }
+set feeder_inputs {}
+foreach input [dict keys $neighbour_slews] {
+  if {[dict exists $by_input $input]} { lappend feeder_inputs $input }
+}
+if {[llength $feeder_inputs] != [dict size $neighbour_slews]} {
+  utl::error FLW 181 "[expr {[dict size $neighbour_slews] - [llength $feeder_inputs]}] feeder inputs have no check arc in $lib.new"
+}
+set port_slew [dict get $corner_slew other]
+set port_slews {}
+foreach input $feeder_inputs { dict set port_slews $input [dict create rise $port_slew fall $port_slew] }
+set low_values [compute_checks $feeder_inputs $port_slews]
+dict for {input slews} $neighbour_slews {
+  set_input_transition -rise [dict get $slews rise] [get_ports $input]
+  set_input_transition -fall [dict get $slews fall] [get_ports $input]
+}
+set check_values [compute_checks [dict keys $by_input] ""]
+set tables 0
+dict for {arc tables_of} $check_values { incr tables [dict size $tables_of] }
+set largest_change 0.0
+set largest_slew_step 0.0
 
 set channel [open $lib.new]
 set lines [split [read $channel] \n]
@@ -320,29 +357,61 @@ set related ""
 set type ""
 set table ""
 set replaced 0
+set template_added 0
+set slew_template 1
+foreach line $lines {
+  if {[regexp {^  lu_table_template\(template_(\d+)\)} $line -> number]} {
+    set slew_template [expr {max($slew_template, $number + 1)}]
+  }
+}
 set commented 0
 foreach line $lines {
   if {!$commented && [regexp {^(\s*comment\s*: )"";$} $line -> head]} {
     set line "${head}\"mean register clock latency behind the pin, early and late: [join $latencies {, }]\";"
     set commented 1
+  } elseif {[regexp {^  lu_table_template\(} $line]} {
+    if {!$template_added} {
+      lappend output "  lu_table_template(template_$slew_template) \{" \
+        "    variable_1 : constrained_pin_transition;" \
+        [format "    index_1(\"%.5f, %.5f\");" $port_slew [expr {2.0 * $port_slew}]] "  \}"
+      set template_added 1
+    }
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set related ""
     set type ""
   } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
   } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
-  } elseif {[regexp {^\s*(\w+)\((template_\d+|scalar)\)} $line -> table]} {
+  } elseif {[regexp {^(\s*)(\w+)\((template_\d+|scalar)\)( \{)$} $line -> indent table kind brace]} {
+    # a feeder input's check becomes a table over its own transition
+    set arc [list $pin $related $type]
+    if {$kind eq "scalar" && [dict exists $low_values $arc $table]} {
+      set line "$indent$table\(template_$slew_template\)$brace"
+    }
   } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
     set arc [list $pin $related $type]
     if {[dict exists $check_values $arc $table]} {
       set value [dict get $check_values $arc $table]
       set largest_change [expr {max($largest_change, abs($value - $numbers))}]
-      set line $head[format %.5f $value]$tail
+      if {[dict exists $low_values $arc $table]} {
+        set low [dict get $low_values $arc $table]
+        set high_slew [dict get $neighbour_slews $pin [expr {$table eq "rise_constraint" ? "rise" : "fall"}]]
+        if {$high_slew <= $port_slew} {
+          utl::error FLW 182 "$pin: the neighbour's slew $high_slew ps is not above the port buffer's $port_slew ps"
+        }
+        set largest_slew_step [expr {max($largest_slew_step, abs($value - $low))}]
+        regexp {^(\s*)} $head -> indent
+        lappend output [format "%sindex_1(\"%.5f, %.5f\");" $indent $port_slew $high_slew]
+        set line $head[format "%.5f, %.5f" $low $value]$tail
+      } else {
+        set line $head[format %.5f $value]$tail
+      }
       incr replaced
     }
   }
   lappend output $line
 }
+if {!$template_added} { utl::error FLW 183 "$lib.new has no table template" }
 if {!$commented} { utl::error FLW 178 "$lib.new has no comment line for the clock latencies" }
 if {$replaced != $tables} {
   utl::error FLW 175 "$tables check tables in $lib.new, but $replaced were replaced"
@@ -350,8 +419,8 @@ if {$replaced != $tables} {
 set channel [open $lib.new w]
 puts -nonewline $channel [join $output \n]
 close $channel
-utl::info FLW 176 [format "%d check tables from the block's derated timing, %.1f ps from the writer's at most; bounded resets %s; %s" \
-  $tables $largest_change [expr {[dict size $bounded_resets] ? [join [dict keys $bounded_resets] { and }] : "none"}] [join $latencies {, }]]
+utl::info FLW 176 [format "%d check tables from the block's derated timing, %.1f ps from the writer's at most; feeder inputs' checks over %.1f ps to the neighbour's slew, %.1f ps apart at most; bounded resets %s; %s" \
+  $tables $largest_change $port_slew $largest_slew_step [expr {[dict size $bounded_resets] ? [join [dict keys $bounded_resets] { and }] : "none"}] [join $latencies {, }]]
 
 # early view
 # The model holds one clock-to-output arc for each clock edge, at the late

@@ -107,6 +107,36 @@ the setup and hold values, this comparison now checks the model files
 rather than those values, and the pair's comparison with flat timing is
 their judge.
 
+Feeder inputs at two slews
+--------------------------
+
+On the rebuild's pair (``runs/outline.rst``) 24 of 7,568 pin checks stayed
+over 10 ps, all on ``u_ispr0``'s ``fin_data`` and ``fin_valid`` at SS:
+flat timing read setup 10.1 to 13.0 ps better and hold up to 10.4 ps
+worse than the models, the same offset on both checks, as from data that
+reaches the registers earlier. ``u_ispr1``'s feeder inputs agreed within
+3 ps. The models took every feeder input at the neighbour's output slew
+(49.8 ps rising on ``fin_data[60]`` at SS), which is what ``u_ispr1``
+sees; ``u_ispr0``, the row's first block, is driven by the pair's port
+buffer (about 12 ps), and a sharper edge gets through the first gate
+sooner. The models' check arcs had no slew axis, so they were right for
+one driver only, and optimistic on hold for the other.
+
+``flow/views.tcl`` now times each feeder input's setup and hold twice,
+at the port buffer's slew of the corner (12, 9 and 7 ps at SS, TT and
+FF) and at the neighbour's, and writes the two as a table over the
+input's own transition (``constrained_pin_transition``). On the rebuild's
+database the two points are up to 13.4 ps apart at SS (``ss_func``);
+``fin_data[60]``'s rising hold is 228.6 ps at 12 ps and 217.5 ps at
+49.8 ps. The values at the neighbour's slew are those of before to the
+last digit. The four runs of ``make pair_abutment_compare`` with these
+views on the same databases (the pair of commit 118875c, flat timing
+unchanged; views written with the new script in a folder of their own):
+0 of 7,568 pin checks over 10 ps, largest difference -4.4 ps
+(``runs/excerpts/models_compare_feeder.txt``); ``u_ispr0/fin_data``
+within -1.4 to +1.7 ps at SS. The pair's timing through these views
+passed in all four runs (functional SS setup +77.2 ps).
+
 Excerpts
 --------
 

@@ -157,6 +157,67 @@ fix belongs in the tree stage (which sinks are latest on this placement,
 and a balancing target that does not follow them), and it needs a run
 from the tree, about four hours to the final database.
 
+The tree stage: gates split by extent
+------------------------------------
+
+The latest groups of the tree stage (mean arrival of the registers on one
+leaf net, slow corner, placement estimate; read from ``cts_tree.odb`` of
+both chains) all hung below one gate. Release 1.0's were below
+``u_fdst.u_core.u_clock_gate.u_icg_copy0`` (386 registers over 32 to 75 um
+in x and 30 to 213 um in y, latest 341.4 ps), the rebuild's below the
+original gate of the same unit (387 registers over 1 to 32 um in x and 6 to
+213 um in y, gate at (16, 110) um, latest 373.4 ps; its leaves at the
+strip's south end came 70 ps after their parent buffer). The split of
+gates over 500 registers cut their registers into columns by count alone,
+so in a block 215 um tall each part was a strip of its full height, and
+other gates under 500 registers spread as far (``u_dequant``: 349
+registers over 193 um). Where the latest strip's leaves land decides the
+whole tree, since the balancing brings every group up to it.
+
+The split now halves a gate's registers at the median of their box's
+longer side until each part has at most 500 and spans at most a set
+extent, leaves a part of fewer than two leaf clusters (40 registers)
+whole, and puts every gate, the original too, at its part's centre. The
+tree stage on the rebuild's placement, three extents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - split
+     - gates split, copies
+     - latest group before balancing (ps)
+     - ``clk`` after balancing: earliest, mean, latest (ps)
+     - skew over both clocks (ps)
+   * - count only (500), rebuild
+     - 7, 15
+     - 370.6
+     - 367.5, 389.5, 411.3
+     - 43.8
+   * - 40 um
+     - 37, 127
+     - 336.9
+     - 321.6, 350.2, 372.3
+     - 50.7
+   * - 60 um
+     - 35, 75
+     - 349.9
+     - 318.1, 361.5, 387.4
+     - 69.4
+   * - 90 um
+     - 31, 52
+     - 316.5
+     - 304.6, 326.4, 352.0
+     - 47.4
+
+At 40 and 60 um the latest leaves hung below ``_168328_``, whose own clock
+pin came 89 ps after its leaf buffer, at the far end of that buffer's
+cluster; the split does not decide that, and the tree builder places it.
+At 90 um the latest group lies below a copy of the same gate at the
+north-west corner, 49 ps after its leaf buffer. The flow keeps 90 um
+(commit 5a9f8c2). Release 1.0 read 338.9 ps before balancing and 317.6,
+344.8, 363.8 ps after. The repair after the tree then read setup +4.8 ps
+and hold +7.7 ps at the stage's margins (release 1.0: +2.0 and +9.6).
+
 Sign-off and checks of the rebuild
 ----------------------------------
 
