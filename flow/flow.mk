@@ -25,7 +25,7 @@ FLOW_OPENROAD = FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) \
 FLOW_RTL := $(wildcard rtl/*.sv)
 FLOW_SDC := constraints/ispr_common.sdc constraints/ispr_func.sdc constraints/ispr_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route eco route_fix final gds flow clean_flow
+.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route eco route_fix final gds flow clean_flow picture
 
 synth: $(FLOW_SYNTH)
 floorplan: $(FLOW_STAGES)/floorplan.odb
@@ -162,3 +162,15 @@ floorplan_check: $(FLOW_STAGES)/placed.odb scripts/check_floorplan.tcl
 
 clean_flow:
 	rm -rf $(FLOW_WORK)/ispr/$(FLOW_VARIANT) $(FLOW_WORK)/*/asap7/ispr/$(FLOW_VARIANT)
+
+# Picture of the final block for the README: cells, SRAMs and routing.
+# PICTURE_DB takes another database of the block.
+PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: picture
+picture: runs/ispr_final.png
+
+runs/ispr_final.png: $(PICTURE_DB) scripts/layout_picture.py scripts/layout_picture.tcl
+	PICTURE_DB=$< PICTURE_DEF=$(FLOW_STAGES)/picture.def \
+	  openroad -exit -no_init -log $(FLOW_STAGES)/picture.log scripts/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_STAGES)/picture.def PICTURE_PNG=$@ klayout -b -r scripts/layout_picture.py

@@ -235,7 +235,7 @@ Sign-off and checks of the rebuild
      - +19.0 / +2.5 (125 hold swaps in func)
    * - IR drop, VSS / VDD
      - 0.886% / 0.421%
-     - 1.199% / 0.421% (at a clock buffer at (13.0, 138.2) um; not read)
+     - 1.199% / 0.421% (at a clock buffer at (13.0, 138.2) um, on a rail stub without a via; see below)
    * - power at TT
      - 101.05 mW
      - 99.60 mW
@@ -272,6 +272,22 @@ repeaters at most 50 um apart on each link, and its sign-off run passes
 ``electrical``. Both earlier runs were stopped; the figures above are the
 third pair's (commit 118875c). ``runs/excerpts/models_compare_rebuild.txt``
 holds its comparison with flat timing.
+
+The IR drop of the rebuild (read from the recorded run's
+``ir/VSS.voltage.csv`` and the grid of its final database): the eight
+instances over 7.5 mV all sit on one VSS rail, y = 138.24 um, between x =
+11.6 and 15.2 um, and the same rail reads 0.6 mV east of x = 25 um and
+the rail below it 2.6 mV at most. That rail is the top rail of the last
+row that runs west under ``u_src1`` (x 1.08 to 17.80 um, y from 140.40 um).
+The VSS straps on M5 at x = 12.12, 14.82 and 17.52 um end at y = 137.72 um,
+at the rail below, where the grid's cut-out for the macro begins, while
+the VDD straps beside them reach their rail at 137.97 um. So the rail's
+8.6 um from the row's west end to the first full-height strap at 20.22 um
+has no via, and it carries the current of the clock delay buffers that
+the tree put there (``clkdly_*``). Release 1.0 had its hottest point on the
+same stub (6.2 mV at ``clkdly_66917752``). Not fixed here: the fix
+belongs to the grid stage (straps that reach every rail of a row that
+runs under a macro's cut-out), and changes every stage after it.
 
 Not done here: release 1.1's clean run, the pair's and block's runs with
 the release bars, and the layout pictures, which still show release 1.0.
