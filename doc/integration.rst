@@ -133,32 +133,32 @@ arrivals and their spread, from the pin to the register clock pins:
      - skew (ps)
    * - ``clk``
      - SS
-     - 328.1
-     - 278.1 to 351.3
-     - 73.2
+     - 296.1
+     - 270.7 to 338.6
+     - 67.9
    * - ``aclk``
      - SS
-     - 366.8
-     - 362.7 to 375.3
-     - 12.6
+     - 310.3
+     - 302.9 to 316.4
+     - 13.4
    * - ``clk``
      - FF
-     - 223.0
-     - 187.0 to 257.6
-     - 70.7
+     - 200.6
+     - 182.0 to 236.1
+     - 54.1
    * - ``aclk``
      - FF
-     - 245.5
-     - 243.5 to 251.0
-     - 7.5
+     - 208.2
+     - 200.8 to 210.8
+     - 10.0
 
 These are the figures of ``make clock_check`` on the rebuild on the
-143.424 um outline (``runs/outline.rst``), in
-``build/views/clock_check/*.log``; functional and shift mode read the
-same. At SS they miss the block's own targets of 350 ps of insertion
-(``clk`` 351.3 ps at ``u_dly_src``'s read clock, ``aclk`` 375.3 ps) and
-80 ps of skew over both clocks (97.2 ps), which is open; release 1.0 read
-291.6 to 347.3 ps for ``clk`` and 320.0 to 333.5 ps for ``aclk`` at SS.
+143.424 um outline with the tree stage's split by extent
+(``runs/outline.rst``), in ``build/views/clock_check/*.log``; functional
+and shift mode read the same. They meet the block's own targets of 350 ps
+of insertion and 80 ps of skew over both clocks (67.9 ps at SS); release
+1.0 read 291.6 to 347.3 ps for ``clk`` (55.6 ps of skew) and 320.0 to
+333.5 ps for ``aclk`` at SS.
 They change with every rebuild of the block, and this table is the one
 place to update. The check reads the mode's SDC, which puts a
 ``BUFx2_ASAP7_75t_L`` driver on each clock pin, whereas the models are

@@ -288,6 +288,33 @@ placement, global-route or extracted parasitics as the stage has them.
      - detailed route 0 after 8 iterations (31 min); sign-off routing and drc pass
      - 15,488 um2 of cells; IR 1.199% (VSS); 99.60 mW; TT clock pins 56.0 ps; clk at SS up to 351.3 ps, aclk 375.3 ps, skew 97.2 ps
      - outline.rst
+   * - tree stage on the rebuild's placement, gates split by extent of 40, 60 and 90 um (scratch variants, tree stage only)
+     - tree and its repair
+     - +4.8 / 0 at 90 um (placement estimate)
+     -
+     - +7.7 (FF) at 90 um
+     - none
+     -
+     - latest group before balancing 336.9, 349.9 and 316.5 ps (count only: 370.6 ps)
+     - outline.rst
+   * - rebuild with the split by extent, development chain from the tree stage (commit 50cdcb0): final, GDS, the block's recorded sign-off run, the project's checks
+     - final database; SIGNOFF PASS ispr, 28 passed (recorded); clock check passes
+     - +2.7 / 0 (sign-off, extracted)
+     - +554.1 (final stage SS)
+     - +2.6 / +2.6 (sign-off FF), 95 swaps in func; 13.7 between the clocks
+     - none
+     - sign-off routing and drc pass; the shift ECO's routing left six M4 end-of-line markers, which the router's repair cleared (168 markers before it, 0 after)
+     - 15,524 um2 of cells; IR 0.496% (VSS); 99.75 mW; TT clock pins 56.2 ps; clk at SS 270.7 to 338.6 ps, skew 67.9 ps over both clocks
+     - outline.rst
+   * - grid with its cut-outs half a rail pitch inside the macro halos (branch grid-rails, commit d1dc45f), second development chain from the grid stage
+     - shift ECO; stopped by its timing gate
+     -
+     - +554.1
+     - shift -1.3 after the ECO's routing (+5.1 before)
+     - none
+     -
+     - rail ends without a via: 0.83 um at most (8.7 to 19.2 um on the released grid)
+     - outline.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.
