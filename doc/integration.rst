@@ -476,9 +476,11 @@ a row each is driven either by the neighbour's feeder output or, at the
 row's first block (``fin_*``) and last block (``fout_ready``), by a port
 buffer of the chip, so their setup and hold arcs are tables over the
 input's own transition with two points: the port buffer's slew of the
-last row below and the neighbour's output slew. The two points are up to
-13.4 ps apart at SS (the slower edge delays the data into the block). The
-reader interpolates between them and extends the line beyond them. ``constraints/ispr_views.sdc`` sets them,
+last row below and the neighbour's output slew. On the rebuild
+(``runs/outline.rst``) the two points are up to 11.5 ps apart at SS,
+8.1 ps at TT and 5.7 ps at FF, since the slower edge delays the data into
+the block. The reader interpolates between them and extends the line
+beyond them. ``constraints/ispr_views.sdc`` sets them,
 and ``flow/views.tcl`` writes the slews of each model beside it
 (``ispr_ss_func_inputs.sdc`` and so on, in the hand-off).
 
@@ -515,7 +517,7 @@ and ``flow/views.tcl`` writes the slews of each model beside it
      - the neighbour's output, and 9
      - the neighbour's output, and 7
      - the slew that the block's own ``fout_*`` (``fin_ready``) output gives
-       into the input's load, up to 69.1 ps at SS; and a port buffer beside
+       into the input's load, up to 70.8 ps at SS; and a port buffer beside
        the pin (the setup and hold arcs are tables over both)
    * - every other input, ``scan_in`` included
      - 12
@@ -656,10 +658,10 @@ Open items
 Release 1.0 (commit 3906746, ``runs/release.rst``) is the latest release:
 its block is signed off on the 143.586 um outline, and its pair ends
 SIGNOFF OPEN, open only on the row that the sign-off command can't serve.
-The rebuild on the 143.424 um outline (``runs/outline.rst``) is signed off
-as a block but misses the block's own clock insertion target at SS, so
-release 1.1 waits for it. The items below bear on integration, each with
-the run that gave its figure. ``signoff/pending`` holds every open
+The rebuild on the 143.424 um outline with the tree stage's split by
+extent (``runs/outline.rst``) is signed off as a block and meets the
+block's own clock targets; release 1.1 waits for its clean run. The
+items below bear on integration, each with the run that gave its figure. ``signoff/pending`` holds every open
 sign-off item.
 
 .. list-table::
@@ -669,13 +671,6 @@ sign-off item.
      - figure
      - run
      - pending row
-   * - clock insertion and skew at SS
-     - ``clk`` up to 351.3 ps and ``aclk`` 362.7 to 375.3 ps against
-       350 ps, 97.2 ps of skew over both clocks against 80 ps; FF passes.
-       The tree stage's latest ``clk`` sinks came out 32 ps later on the
-       new placement and its balancing brought every register up to them
-     - ``make clock_check`` of the rebuild
-     - none (the project's own check fails)
    * - the pair's port budgets in sign-off
      - sign-off counts them from the clock edge at the pair's ports, while
        the models' arcs include the blocks' insertion (about 330 ps at SS
@@ -695,10 +690,16 @@ sign-off item.
        other pin agrees within 10 ps
      - ``make pair_abutment_compare`` of the rebuild; ``runs/models.rst``
      - none
-   * - IR drop margin in the block
-     - 1.199% on VSS against 1.25% at a clock buffer near the west edge
-       (release 1.0: 0.886%); the cause has not been read
+   * - setup margin in the block
+     - +2.7 ps at SS (release 1.0: +12.7 ps); the paths have not been read
      - the rebuild's recorded sign-off run
+     - none
+   * - grid rail ends at the macro cut-outs
+     - four VSS rail ends on the halos' edges have no via for 8.7 to
+       19.2 um; the first rebuild's IR drop peaked on one of them (1.199%),
+       the rebuild with the split by extent reads 0.496%. A grid fix was
+       tried and is not in this flow (``runs/outline.rst``)
+     - grid probe of the released grid
      - none
    * - input slews
      - the models hold for the slews of Input slews; a chip that drives a

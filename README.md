@@ -9,14 +9,16 @@ inverse DST-VII and reconstruction. The block is hardened in ASAP7 for
 1.0 GHz at SS with seven SRAM macros, and the chip places four copies in a
 row, chained by a 96-bit feeder bus that crosses each instance in two cycles.
 
-<img src="runs/ispr_final.png" width="200" alt="signed-off ispr block: source and delay SRAMs on the west edge, reference SRAMs on the east edge, routing shown">
+<img src="runs/ispr_final.png" width="200" alt="ispr block: source and delay SRAMs on the west edge, reference SRAMs on the east edge, routing shown">
 <img src="runs/ispr_pair_final.png" width="420" alt="ispr_pair: outlines of the two blocks abutted west to east, the M9 straps of both rails, the bumps, and the port buffers in the margin">
 
-Left, the block's signed-off final database, 143.6 x 215.5 um; right,
-the pair, two blocks abutted with no channel in a 304.5 x 232.7 um die,
-whose margin holds the port buffers. Both pictures come from the
-databases of release 1.0 (commit 3906746, `runs/release.rst`), drawn by
-`scripts/layout_picture.py`.
+Left, the block's final database on the 143.424 x 215.46 um outline;
+right, the pair, two blocks abutted with no channel in a 304.1 x 232.7 um
+die, whose margin holds the port buffers. Both come from the development
+chain of the rebuild with the tree stage's split by extent (commit
+50cdcb0, `runs/outline.rst`), drawn by `make picture pair_picture`
+(`scripts/layout_picture.py`). Release 1.0's pictures showed the
+143.586 um outline.
 
 ## State
 
