@@ -191,8 +191,9 @@ the hold slack from ``aclk`` to ``clk``). ``make clock_bound`` gives the
 range from the final database,
 ``make pair_clock_bound`` holds the pair's pins to it, and both modes read
 the same. The figures below come from the rebuild on the 143.424 um
-outline (``runs/outline.rst``), whose paths between the clocks keep the
-final stage's 12 ps of hold (12.3 ps at FF).
+outline with the tree stage's split by extent (``runs/outline.rst``),
+whose paths between the clocks keep the final stage's 12 ps of hold
+(13.7 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -202,13 +203,13 @@ final stage's 12 ps of hold (12.3 ps at FF).
      - d to (ps)
      - the pair, late ``aclk`` less early ``clk`` / late ``clk`` less early ``aclk`` (ps)
    * - SS
-     - -91.4
-     - +39.8
-     - -2.7 to -1.2 / 18.1 to 19.4
+     - -73.7
+     - +27.6
+     - -2.8 to -1.3 / 18.2 to 19.5
    * - FF
-     - -36.7
-     - +12.3
-     - -4.2 to -2.8 / 13.2 to 14.4
+     - -19.4
+     - +13.7
+     - -4.3 to -2.8 / 13.2 to 14.4
 
 The arrivals are read at the first load behind each pin, which errs on
 the safe side by the block's own spread there (1.4 to 3.0 ps). The bound
@@ -675,19 +676,17 @@ sign-off item.
      - sign-off counts them from the clock edge at the pair's ports, while
        the models' arcs include the blocks' insertion (about 330 ps at SS
        behind the pins, and the pair's tree about 60 ps ahead of them), so
-       port paths read up to that much short there (output setup -329.6 ps,
-       hold -330.4 ps at SS). Flat timing (func SS setup +19.0 ps, FF hold
-       +2.5 ps) and timing through the models with the budgets counted from
-       the blocks' registers (func SS setup +77.2 ps, FF hold +13.3 ps)
+       port paths read up to that much short there (output setup -283.8 ps,
+       hold -291.9 ps at SS). Flat timing (func SS setup +2.7 ps, FF hold
+       +2.6 ps) and timing through the models with the budgets counted from
+       the blocks' registers (func SS setup +81.4 ps, FF hold +7.8 ps)
        pass
      - the rebuild's pair, recorded sign-off run
      - ``ispr_pair:slack`` (``tool:``)
    * - timing through the models against flat timing
-     - 24 of 7,568 pin checks differ by more than 10 ps, by 13.0 ps at
-       most: ``u_ispr0``'s feeder inputs from the pair's west edge at SS,
-       where flat timing reads up to 13.0 ps more setup slack and 10.4 ps
-       less hold slack than the models; the cause has not been read. Every
-       other pin agrees within 10 ps
+     - every one of the 7,568 pin checks within 10 ps; the largest
+       difference is 9.8 ps, on ``scan_en`` setup in shift mode at SS
+       (flat timing better), close to the limit
      - ``make pair_abutment_compare`` of the rebuild; ``runs/models.rst``
      - none
    * - setup margin in the block

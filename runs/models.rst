@@ -137,6 +137,14 @@ unchanged; views written with the new script in a folder of their own):
 within -1.4 to +1.7 ps at SS. The pair's timing through these views
 passed in all four runs (functional SS setup +77.2 ps).
 
+On the rebuild with the tree stage's split by extent and its pair
+(development chain, commit 50cdcb0), with views written by the same
+script: 0 of 7,568 pin checks over 10 ps; the largest difference is
+9.8 ps, on ``u_ispr1/scan_en`` setup in shift mode at SS (9.7 ps on
+``u_ispr0``; hold -7.7 ps), with flat timing the better, so the models
+err on the safe side there by nearly the whole tolerance; not read
+further (``runs/excerpts/models_compare_split.txt``).
+
 Excerpts
 --------
 

@@ -302,19 +302,23 @@ the split by extent (commit 50cdcb0, the chain from the tree stage above):
    * - clock offset bound (aclk less clk)
      - none
      - -91.4 to +39.8 ps at SS, -36.7 to +12.3 ps at FF; the pair inside
-     - -73.7 to +27.6 ps at SS, -19.4 to +13.7 ps at FF; PAIR_BOUND
+     - -73.7 to +27.6 ps at SS, -19.4 to +13.7 ps at FF; the pair inside
    * - pair sign-off (recorded run)
      - OPEN, 28 passed, slack on its ``tool:`` row
      - OPEN, 27 passed, slack on its ``tool:`` row (lock not applicable in the clone)
-     - PAIR_SIGNOFF
+     - OPEN, 27 passed, slack on its ``tool:`` row (output setup -283.8 ps,
+       hold -291.9 ps at SS); IR 0.336%, 199.9 mW
    * - pair flat timing, func SS setup / FF hold (ps)
      - +12.7 / +2.7
      - +19.0 / +2.5
-     - PAIR_FLAT
+     - +2.7 / +2.6 (shift SS setup +509.5 ps); through the models +81.4 /
+       +7.8
    * - models against flat timing, every pin
      - 4,163 of 7,568 over 10 ps
      - 24 of 7,568, at most 13.0 ps, ``u_ispr0``'s feeder inputs at SS
-     - PAIR_MODELS
+     - 0 of 7,568, at most 9.8 ps (``u_ispr1/scan_en`` setup in shift
+       mode at SS); the feeder inputs' two-slew tables
+       (``runs/excerpts/models_compare_split.txt``)
 
 The setup margin fell from +19.0 to +2.7 ps. The final stage read +2.7 ps
 before its hold swaps and after them (sign-off: +2.697 ps), and the

@@ -306,6 +306,15 @@ placement, global-route or extracted parasitics as the stage has them.
      - sign-off routing and drc pass; the shift ECO's routing left six M4 end-of-line markers, which the router's repair cleared (168 markers before it, 0 after)
      - 15,524 um2 of cells; IR 0.496% (VSS); 99.75 mW; TT clock pins 56.2 ps; clk at SS 270.7 to 338.6 ps, skew 67.9 ps over both clocks
      - outline.rst
+   * - the pair on the rebuild with the split by extent (commit 50cdcb0): pair flow, recorded sign-off run, flat timing, timing through the views, comparison with flat timing, clock offsets
+     - pair GDS; SIGNOFF OPEN ispr_pair, 27 passed, open: slack on its tool: row (-283.8 / -291.9 ps at SS)
+     - flat +2.7 / 0; through the views +81.4
+     - flat +509.5
+     - flat +2.6 / +2.6 (FF); through the views +7.8 / +7.8
+     - none
+     - sign-off routing, drc and lvs pass
+     - IR 0.336%; 199.9 mW; models against flat timing: 0 of 7,568 pin checks over 10 ps (9.8 ps at most); clock pins inside the block's bound
+     - outline.rst
    * - grid with its cut-outs half a rail pitch inside the macro halos (branch grid-rails, commit d1dc45f), second development chain from the grid stage
      - shift ECO; stopped by its timing gate
      -

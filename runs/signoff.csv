@@ -3,29 +3,29 @@ ispr,bench_candidate_cycles,128
 ispr,bench_feeder_cycles,2
 ispr,bench_lanes,2
 ispr,candidate_lane_cycles,256
-ispr,cell_area_um2,15488.5
+ispr,cell_area_um2,15524.1
 ispr,core_area_um2,29979
 ispr,die_area_um2,30902.1
 ispr,excepted_endpoints,12
 ispr,exceptions,6
-ispr,hold_slack_ns,0.002546
+ispr,hold_slack_ns,0.002581
 ispr,max_delays_ns,3
 ispr,period_ns,1
-ispr,power_mw,99.6035
-ispr,setup_slack_ns,0.018957
+ispr,power_mw,99.7478
+ispr,setup_slack_ns,0.002697
 ispr,synth_cells,97400
-ispr,timed_endpoints,80419
-ispr,wire_length_um,628748
-ispr_pair,cell_area_um2,152.303
+ispr,timed_endpoints,80530
+ispr,wire_length_um,622994
+ispr_pair,cell_area_um2,152.099
 ispr_pair,core_area_um2,69301.7
 ispr_pair,die_area_um2,70782.8
 ispr_pair,excepted_endpoints,8
 ispr_pair,exceptions,6
-ispr_pair,hold_slack_ns,-0.330405
+ispr_pair,hold_slack_ns,-0.291897
 ispr_pair,max_delays_ns,3
 ispr_pair,period_ns,1
-ispr_pair,power_mw,199.575
-ispr_pair,setup_slack_ns,-0.329556
+ispr_pair,power_mw,199.862
+ispr_pair,setup_slack_ns,-0.283815
 ispr_pair,synth_cells,4
 ispr_pair,timed_endpoints,1682
-ispr_pair,wire_length_um,8592.72
+ispr_pair,wire_length_um,8587.65

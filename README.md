@@ -50,7 +50,12 @@ the released synthesis, in a clone beside this checkout
   0.496% on VSS (release 1.0: 0.886%);
 - the models' feeder inputs carry setup and hold tables over their own
   slew, so the row's first block, driven by a port buffer, reads them
-  right too (`runs/models.rst`); PAIR_STATE
+  right too (`runs/models.rst`). On the rebuilt pair every one of the
+  7,568 pin checks of the models against flat timing lies within 10 ps
+  (9.8 ps at most, on `scan_en` in shift mode at SS);
+- the pair's flat timing passes in all four runs (func SS setup +2.7 ps,
+  FF hold +2.6 ps), and its recorded sign-off run ends SIGNOFF OPEN on its
+  `tool:` slack row alone (27 passed).
 
 Release 1.1 has not been cut: its clean `make signoff` (4 h 41 min for
 release 1.0 on this machine) is the next step, at a commit whose
@@ -114,9 +119,8 @@ checkout; every stage from the tree stage at commit 50cdcb0, and the
 stages before it from the first rebuild at commit b617a20, whose inputs
 are unchanged; `runs/outline.rst`). Its block figures come
 from the block's recorded sign-off run (`signoff run --record`, now in
-`runs/signoff.csv`) and the project's checks of the same database; the
-models' comparison with flat timing on every pin was tried on release
-1.0's databases (`runs/models.rst`).
+`runs/signoff.csv`), the project's checks of the same database and the
+pair built on it.
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
@@ -129,10 +133,10 @@ models' comparison with flat timing on every pin was tried on release
 | static IR drop 1.25% in the block | 0.496% on VSS (3.47 mV), 0.421% on VDD, at 99.75 mW (release 1.0 0.886%; the first rebuild 1.199% on a VSS rail end without a via, `runs/outline.rst`) | ir, power | met |
 | SLVT at most 28% of cells | 7.4% of 102,520 logic cells | `make check_vt_final` | met |
 | scan shift, eight chains | 8 chains shift through the final netlist; the broken netlist and the mixed chain fail as they must | `make scan_shift scan_shift_bad scan_chains_bad` | met |
-| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -91.4 to +39.8 ps at SS and from -36.7 to +12.3 ps at FF, both modes; the pair's pins: late aclk less early clk -4.2 to -1.2 ps, late clk less early aclk 13.2 to 19.4 ps | `make clock_bound pair_clock_bound` | met |
+| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -73.7 to +27.6 ps at SS and from -19.4 to +13.7 ps at FF, both modes; the pair's pins: late aclk less early clk -4.3 to -1.3 ps, late clk less early aclk 13.2 to 19.5 ps | `make clock_bound pair_clock_bound` | met |
 | block Liberty within 10 ps of the routed block | every port figure within 3.9 ps at SS, 3.3 ps at TT and 3.4 ps at FF in func mode, 2.2, 2.0 and 1.8 ps in shift mode, with the block timed at the views' slews and derates | `make compare_views` | met |
-| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | release 1.0's databases, new models: 128 of 7,568 pin checks over 10 ps, all on the eight scan links that release 1.0's pair left unbuffered (-62.5 ps); elsewhere 10.0 ps at most. The rebuild and its pair (scan links buffered): 24 of 7,568 over 10 ps, all on `u_ispr0/fin_data` and `fin_valid` at SS, flat up to 13.0 ps better on setup and 10.4 ps worse on hold; cause not read (`runs/excerpts/models_compare_rebuild.txt`) | `make pair_abutment_compare`; `runs/models.rst` | not met by 3 ps on 24 pin checks, listed |
-| pair signed off | SIGNOFF OPEN ispr_pair, 27 passed, open on slack (its `tool:` row): output setup -329.6 ps, hold -330.4 ps at SS from the budgets' reference; IR 0.335%, 199.6 mW; flat timing passes (func SS setup +19.0 ps, FF hold +2.5 ps; shift SS +483.1 ps) and so does the run through the views (func SS +77.2 ps, FF hold +13.3 ps) | the pair's recorded sign-off run; `make pair_flat_timing pair_abutment` | open on the `tool:` row, not signed off |
+| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | 0 of 7,568 pin checks over 10 ps, at most 9.8 ps (`u_ispr1/scan_en` setup, shift mode at SS); the feeder inputs' setup and hold are tables over their own slew. The first rebuild's models: 24 over 10 ps on `u_ispr0`'s feeder inputs at SS (13.0 ps), release 1.0's: 4,163 (`runs/models.rst`) | `make pair_abutment_compare`; `runs/excerpts/models_compare_split.txt` | met |
+| pair signed off | SIGNOFF OPEN ispr_pair, 27 passed, open on slack (its `tool:` row): output setup -283.8 ps, hold -291.9 ps at SS from the budgets' reference; IR 0.336%, 199.9 mW; flat timing passes (func SS setup +2.7 ps, FF hold +2.6 ps; shift SS +509.5 ps) and so does the run through the views (func SS +81.4 ps, FF hold +7.8 ps) | the pair's recorded sign-off run; `make pair_flat_timing pair_abutment` | open on the `tool:` row, not signed off |
 
 What the sign-off command does not measure is covered by the project's own
 checks: the four-state check, the floorplan check, the scan shift
@@ -184,8 +188,14 @@ stage (a clock driver moves to the centre of its clock sinks), the views
 (input slews, check values from the block's derated timing, the stated
 mean latency), the comparison with flat timing (every pin, path by path),
 the pair's placement of its blocks (`place_macro`), its M9 and bump
-pitch, and its scan link buffers. What holds it back is the clock
-insertion at SS (see State).
+pitch, and its scan link buffers; then the tree stage's split of clock
+gates by extent, the ECO routing's gate after its third pass (a warning),
+and the feeder inputs' two-slew check tables. The development chain at
+commit 50cdcb0 meets every target that release 1.1 sets (see State), so
+what remains is the clean `make signoff` itself. Open against release
+1.0: the setup margin (+2.7 ps, from +12.7 ps), the clock skew (67.9 ps,
+from 55.6 ps), the grid's rail ends at the macro cut-outs, and the pair's
+`tool:` slack row.
 
 ## RTL freeze
 
