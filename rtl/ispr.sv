@@ -68,8 +68,6 @@ module ispr
   logic        fw_valid;
   logic [7:0]  fw_word;
   logic [63:0] fw_data;
-  logic        fw_ready;
-  logic        fw_urgent;
   logic        cmd_valid;
   logic        cmd_bad;
   logic        cmd_bank;
@@ -78,6 +76,7 @@ module ispr
   logic [6:0]  cmd_mode;
   logic        cmd_split;
   logic [7:0]  cmd_tag;
+  logic [6:0]  cmd_qp;
   logic        seal_valid;
   logic        seal_bank;
   logic [3:0]  seal_count0;
@@ -87,7 +86,7 @@ module ispr
   logic [1:0]  bank_engine;
   logic        err_owned;
   logic        err_field;
-  logic        err_overflow;
+  logic [7:0][6:0] qp;
 
   ispr_feeder u_feeder (
     .clk         (clk),
@@ -106,8 +105,6 @@ module ispr
     .fw_valid    (fw_valid),
     .fw_word     (fw_word),
     .fw_data     (fw_data),
-    .fw_ready    (fw_ready),
-    .fw_urgent   (fw_urgent),
     .cmd_valid   (cmd_valid),
     .cmd_bad     (cmd_bad),
     .cmd_bank    (cmd_bank),
@@ -116,6 +113,7 @@ module ispr
     .cmd_mode    (cmd_mode),
     .cmd_split   (cmd_split),
     .cmd_tag     (cmd_tag),
+    .cmd_qp      (cmd_qp),
     .seal_valid  (seal_valid),
     .seal_bank   (seal_bank),
     .seal_count0 (seal_count0),
@@ -123,13 +121,12 @@ module ispr
     .seal_avail0 (seal_avail0),
     .seal_avail1 (seal_avail1),
     .bank_engine (bank_engine),
+    .qp          (qp),
     .err_owned   (err_owned),
-    .err_field   (err_field),
-    .err_overflow(err_overflow)
+    .err_field   (err_field)
   );
 
   // AXI slave, status and errors
-  logic [7:0][6:0]   qp;
   logic [7:0]        pending;
   logic [7:0]        running;
   logic              stall;
@@ -142,7 +139,8 @@ module ispr
   assign err_event[ERR_PENDING] = err_pending;
   assign err_event[ERR_UNSEALED] = err_unsealed;
   assign err_event[ERR_FIELD] = err_field | err_field_command;
-  assign err_event[ERR_OVERFLOW] = err_overflow;
+  // A local word never waits, so the overflow bit is never set.
+  assign err_event[ERR_OVERFLOW] = 1'b0;
 
   ispr_axi u_axi (
     .clk          (clk),
@@ -197,13 +195,13 @@ module ispr
     .cmd_mode    (cmd_mode),
     .cmd_split   (cmd_split),
     .cmd_tag     (cmd_tag),
+    .cmd_qp      (cmd_qp),
     .seal_valid  (seal_valid),
     .seal_bank   (seal_bank),
     .seal_count0 (seal_count0),
     .seal_count1 (seal_count1),
     .seal_avail0 (seal_avail0),
     .seal_avail1 (seal_avail1),
-    .qp          (qp),
     .issue_valid (issue_valid),
     .issue_ctl   (issue_ctl),
     .issue_avail (issue_avail),
@@ -247,8 +245,6 @@ module ispr
     .fw_valid    (fw_valid),
     .fw_word     (fw_word),
     .fw_data     (fw_data),
-    .fw_ready    (fw_ready),
-    .fw_urgent   (fw_urgent),
     .wb_valid    (wb_valid),
     .wb_word     (wb_word),
     .wb_data     (wb_data),

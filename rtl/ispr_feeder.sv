@@ -1,9 +1,10 @@
 // Feeder port. Every word is registered in a west skid stage, and words for
 // other instances cross to an east skid stage and leave on fout, so the
-// through path waits only on fout_ready. Words for this instance go into a
-// four-entry local FIFO, which drains one word a cycle into the source SRAM,
-// the reference write request and the scheduler after the ownership and
-// field checks.
+// through path waits only on fout_ready. A word for this instance moves to a
+// one-word local register and acts from there in the next cycle, into the
+// source SRAM, the reference write port or the scheduler, after the ownership
+// and field checks. The context's QP is sampled at the fin handshake and
+// travels with the word, so a command keeps the QP it was accepted with.
 module ispr_feeder
   import ispr_pkg::*;
 (
@@ -27,8 +28,6 @@ module ispr_feeder
   output logic                 fw_valid,
   output logic [7:0]           fw_word,
   output logic [63:0]          fw_data,
-  input  logic                 fw_ready,
-  output logic                 fw_urgent,
 
   output logic                 cmd_valid,
   output logic                 cmd_bad,
@@ -38,6 +37,7 @@ module ispr_feeder
   output logic [6:0]           cmd_mode,
   output logic                 cmd_split,
   output logic [7:0]           cmd_tag,
+  output logic [6:0]           cmd_qp,
 
   output logic                 seal_valid,
   output logic                 seal_bank,
@@ -47,17 +47,17 @@ module ispr_feeder
   output logic [4:0]           seal_avail1,
 
   input  logic [1:0]           bank_engine,
+  input  logic [CONTEXTS-1:0][6:0] qp,
 
   output logic                 err_owned,
-  output logic                 err_field,
-  output logic                 err_overflow
+  output logic                 err_field
 );
 
-  localparam int FIFO_DEPTH = 4;
   localparam int HEADER_HI = F_TAG_LO + 7;
   localparam int HEADER_BITS = HEADER_HI - F_INDEX_LO + 1;
+  localparam int WEST_BITS = FEED_BITS + 7;
 
-  // local FIFO entry
+  // local register
   typedef struct packed {
     logic [1:0]             kind;
     logic                   bank;
@@ -65,29 +65,37 @@ module ispr_feeder
     logic                   field_bad;
     logic [7:0]             ref_word;
     logic [HEADER_BITS-1:0] header;
+    logic [6:0]             qp;
     logic [63:0]            payload;
   } entry_t;
 
   // west stage
   logic                 west_ready;
   logic                 west_valid;
+  logic [WEST_BITS-1:0] west_bits;
   logic [FEED_BITS-1:0] west_data;
+  logic [6:0]           west_qp;
   logic                 west_take;
   logic                 west_local;
   logic                 east_ready;
 
+  // The QP of the context field is taken with every word, whatever its kind,
+  // because the handshake cycle is the only one in which it is defined.
   ispr_feeder_skid #(
-    .WIDTH(FEED_BITS)
+    .WIDTH(WEST_BITS)
   ) u_west (
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (fin_valid),
     .in_ready (west_ready),
-    .in_data  (fin_data),
+    .in_data  ({qp[fin_data[F_CTX_LO+:3]], fin_data}),
     .out_valid(west_valid),
     .out_ready(west_take),
-    .out_data (west_data)
+    .out_data (west_bits)
   );
+
+  assign west_data = west_bits[FEED_BITS-1:0];
+  assign west_qp = west_bits[WEST_BITS-1:FEED_BITS];
 
   // The reset gates the handshake outputs at once, because the flops behind
   // them clear only at the next edge.
@@ -95,8 +103,7 @@ module ispr_feeder
 
   assign west_local = west_data[F_DEST_HI:F_DEST_LO] == inst_id;
 
-  // Local words never wait, so a full FIFO costs a dropped word instead of a
-  // held bus.
+  // Local words never wait, so the through path depends on east_ready alone.
   assign west_take = west_local | east_ready;
 
   // east stage
@@ -131,77 +138,30 @@ module ispr_feeder
   assign incoming.bank = west_data[F_BANK];
   assign incoming.slot = west_data[F_SLOT];
   assign incoming.header = west_data[HEADER_HI:F_INDEX_LO];
+  assign incoming.qp = west_qp;
   assign incoming.payload = west_data[63:0];
   assign incoming.ref_word = 8'(incoming_cu) * 8'(REF_LINE_WORDS) + 8'(incoming_index);
   assign incoming.field_bad = incoming.kind == KIND_REFERENCE ? incoming_index > 5'd16
                             : incoming.kind == KIND_COMMAND ? incoming_mode > 7'd66
                             : 1'b0;
 
-  // Local FIFO, a head register behind three ring entries. The head is a
-  // register so the reference request and the scheduler inputs come
-  // straight from flops.
-  localparam int RING_DEPTH = FIFO_DEPTH - 1;
-  localparam int POINTER_BITS = $clog2(RING_DEPTH);
-  localparam int COUNT_BITS = $clog2(RING_DEPTH + 1);
-
-  entry_t                  ring [RING_DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   ring_count;
-  logic       ring_empty;
-  entry_t     head;
-  logic       head_valid;
-  logic       head_free;
-  logic       fifo_full;
-  logic       push_request;
-  logic       push;
-  logic       pop;
-  logic       ring_push;
-  logic       ring_pop;
-  logic       overflow;
-
-  assign push_request = west_valid & west_local;
-  assign ring_empty = ring_count == '0;
-
-  // With three words waiting, a reference word must not lose the write port
-  // again, or a burst at the full bus rate overflows the FIFO.
-  assign fw_urgent = head_valid & (ring_count >= COUNT_BITS'(RING_DEPTH - 1));
-  assign fifo_full = head_valid & ring_count == COUNT_BITS'(RING_DEPTH);
-  assign head_free = ~head_valid | pop;
-
-  // A word may enter a full FIFO in the cycle the head leaves.
-  assign push = push_request & (~fifo_full | pop);
-  assign overflow = push_request & fifo_full & ~pop;
-
-  assign ring_pop = head_free & ~ring_empty;
-  assign ring_push = push & ~(head_free & ring_empty);
+  // Local register. Its word acts in the cycle after it is loaded and never
+  // waits, since the reference write port always takes a feeder word, so a
+  // local word arrives every cycle at most and leaves in the next.
+  entry_t head;
+  logic   head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      ring_count <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (ring_push) begin
-        write_pointer <= write_pointer == POINTER_BITS'(RING_DEPTH - 1) ? '0 : write_pointer + 1'b1;
-      end
-      if (ring_pop) begin
-        read_pointer <= read_pointer == POINTER_BITS'(RING_DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
-      ring_count <= ring_count + COUNT_BITS'(ring_push) - COUNT_BITS'(ring_pop);
-      if (head_free) begin
-        head_valid <= ~ring_empty | push;
-      end
+      head_valid <= west_valid & west_local;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ring_push) begin
-      ring[write_pointer] <= incoming;
-    end
-    if (head_free) begin
-      head <= ring_empty ? incoming : ring[read_pointer];
+    if (west_valid && west_local) begin
+      head <= incoming;
     end
   end
 
@@ -223,8 +183,6 @@ module ispr_feeder
   assign fw_word = head.ref_word;
   assign fw_data = head.payload;
 
-  assign pop = head_valid & (~head_reference | ~fw_valid | fw_ready);
-
   // actions, each in the cycle the word is at the head
   assign src_wr_en = head_source & ~owned;
   assign src_wr_bank = head.bank;
@@ -239,6 +197,7 @@ module ispr_feeder
   assign cmd_mode = head.header[F_MODE_LO-F_INDEX_LO+:7];
   assign cmd_split = head.header[F_SPLIT-F_INDEX_LO];
   assign cmd_tag = head.header[F_TAG_LO-F_INDEX_LO+:8];
+  assign cmd_qp = head.qp;
 
   assign seal_valid = head_seal & ~owned;
   assign seal_bank = head.bank;
@@ -252,21 +211,9 @@ module ispr_feeder
     if (!rst_n) begin
       err_owned <= 1'b0;
       err_field <= 1'b0;
-      err_overflow <= 1'b0;
     end else begin
       err_owned <= (head_source | head_reference | head_seal) & owned;
       err_field <= head_reference & ~owned & head.field_bad;
-      err_overflow <= overflow;
-    end
-  end
-
-  // Legal traffic must never overflow the FIFO. Benches that send illegal
-  // words on purpose must keep fewer than four local words waiting, or this
-  // check stops them.
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!overflow)
-      else $error("ispr_feeder: local FIFO full, word dropped");
     end
   end
 

@@ -1,13 +1,14 @@
 // Reference store: the three reference SRAMs, their write port and the piece fetch
 //
-// Word w of the reference map lives in SRAM w mod 3 at address w / 3. A fetch
-// reads the words one piece needs over six steps, the three SRAMs in parallel,
-// and collects them into the reference bundle, which goes to the predictor
-// with a one-cycle ref_valid exactly LATENCY cycles after issue_valid. The
-// bundle registers change only while a fetch captures, so the bundle holds
-// from ref_valid until two cycles after the next issue, and ispr_pred reads
-// it for three cycles. The fetch sits behind the stall gate, the write port
-// does not.
+// Line word w lives in SRAM w mod 3 at address w / 3. Boundary word k of a
+// context may live in any SRAM, at address 24 + 4 ctx + k, and a location
+// register per word records which. A fetch reads the words one piece needs
+// over six steps, the three SRAMs in parallel, and collects them into the
+// reference bundle, which goes to the predictor with a one-cycle ref_valid
+// exactly LATENCY cycles after issue_valid. The bundle registers change only
+// while a fetch captures, so the bundle holds from ref_valid until two cycles
+// after the next issue, and ispr_pred reads it for three cycles. The fetch
+// sits behind the stall gate, the write port does not.
 module ispr_ref
   import ispr_pkg::*;
 (
@@ -23,8 +24,6 @@ module ispr_ref
   input  logic                         fw_valid,
   input  logic [7:0]                   fw_word,
   input  logic [63:0]                  fw_data,
-  output logic                         fw_ready,
-  input  logic                         fw_urgent,
 
   input  logic                         wb_valid,
   input  logic [7:0]                   wb_word,
@@ -49,26 +48,83 @@ module ispr_ref
   localparam int STEPS = 6;
   localparam int LINE_WORDS = 17;
 
+  localparam int BOUNDARY_ADDR = REF_BOUNDARY_BASE / 3;
+
   // write port
   logic [1:0] fw_bank;
   logic [5:0] fw_addr;
+  logic [5:0] wb_offset;
+  logic [2:0] wb_ctx;
+  logic [1:0] wb_index;
+  logic [1:0] wb_preferred;
   logic [1:0] wb_bank;
   logic [5:0] wb_addr;
   logic       wb_go;
-  logic       fw_go;
 
   assign fw_bank = 2'(fw_word % 8'd3);
   assign fw_addr = 6'(fw_word / 8'd3);
-  assign wb_bank = 2'(wb_word % 8'd3);
-  assign wb_addr = 6'(wb_word / 8'd3);
 
-  // During a result stall the loop is frozen, so the write-back waits and
-  // the feeder has the port to itself. A nearly full local FIFO also takes
-  // the port from a write-back to the same SRAM, which then waits a cycle.
-  assign wb_go = wb_valid & ~stall & ~(fw_urgent & fw_valid & (wb_bank == fw_bank));
-  assign fw_go = fw_valid & ~(wb_go & (wb_bank == fw_bank));
+  assign wb_offset = 6'(wb_word - 8'(REF_BOUNDARY_BASE));
+  assign wb_ctx = 3'(wb_offset / 6'(REF_BOUNDARY_WORDS));
+  assign wb_index = 2'(wb_offset % 6'(REF_BOUNDARY_WORDS));
+  assign wb_preferred = wb_index == 2'd3 ? 2'd0 : wb_index;
+  assign wb_addr = 6'(BOUNDARY_ADDR) + {1'b0, wb_ctx, wb_index};
+
+  // A feeder word and a boundary word never wait for each other. The boundary
+  // word goes to the first SRAM, from word k mod 3 on, that the feeder word
+  // leaves free and that holds fewer than two words of this boundary, so a
+  // later fetch reads each SRAM at most twice. Such an SRAM always exists,
+  // because at most one SRAM holds two of the first three words.
+  logic [2:0] holds_one;
+  logic [2:0] holds_two;
+  logic [2:0] wb_free;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      wb_free[s] = ~(fw_valid & fw_bank == 2'(s)) & ~holds_two[s];
+    end
+    wb_bank = wb_preferred;
+    for (int n = 2; n >= 0; n--) begin
+      if (wb_free[(int'(wb_preferred) + n) % 3]) begin
+        wb_bank = 2'((int'(wb_preferred) + n) % 3);
+      end
+    end
+  end
+
+  // During a result stall the loop is frozen, so the write-back waits.
+  assign wb_go = wb_valid & ~stall;
   assign wb_ready = wb_go;
-  assign fw_ready = fw_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holds_one <= '0;
+      holds_two <= '0;
+    end else if (wb_go) begin
+      if (wb_index == 2'd3) begin
+        holds_one <= '0;
+        holds_two <= '0;
+      end else if (holds_one[wb_bank]) begin
+        holds_two[wb_bank] <= 1'b1;
+      end else begin
+        holds_one[wb_bank] <= 1'b1;
+      end
+    end
+  end
+
+  // boundary locations
+  logic [CONTEXTS-1:0][3:0][1:0] location;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          location[c][k] <= 2'(k % 3);
+        end
+      end
+    end else if (wb_go) begin
+      location[wb_ctx][wb_index] <= wb_bank;
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
@@ -79,7 +135,7 @@ module ispr_ref
         ram_wr_en[s] = 1'b1;
         ram_wr_addr[s] = wb_addr;
         ram_wr_data[s] = wb_data;
-      end else if (fw_go && fw_bank == 2'(s)) begin
+      end else if (fw_valid && fw_bank == 2'(s)) begin
         ram_wr_en[s] = 1'b1;
       end
     end
@@ -104,6 +160,27 @@ module ispr_ref
   logic [5:0] line_addr;
   logic [5:0] boundary_addr;
 
+  // Each SRAM holds up to two words of the boundary, read in two slots.
+  logic [2:0][1:0][1:0] slot_word_next;
+  logic [2:0][1:0]      slot_valid_next;
+  logic [2:0][1:0][1:0] slot_word;
+  logic [2:0][1:0]      slot_valid;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      slot_word_next[s] = '0;
+      slot_valid_next[s] = '0;
+      for (int k = 3; k >= 0; k--) begin
+        if (location[issue_ctl.ctx][k] == 2'(s)) begin
+          slot_word_next[s][1] = slot_word_next[s][0];
+          slot_valid_next[s][1] = slot_valid_next[s][0];
+          slot_word_next[s][0] = 2'(k);
+          slot_valid_next[s][0] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge fetch_clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
@@ -122,7 +199,9 @@ module ispr_ref
       first_piece <= issue_ctl.piece == 2'd0;
       vertical <= issue_ctl.split;
       line_addr <= 6'(REF_LINE_WORDS / 3) * {3'd0, issue_ctl.bank, issue_ctl.slot};
-      boundary_addr <= 6'(REF_BOUNDARY_BASE / 3) + 6'(REF_BOUNDARY_WORDS / 3) * {3'd0, issue_ctl.ctx};
+      boundary_addr <= 6'(BOUNDARY_ADDR) + {1'b0, issue_ctl.ctx, 2'd0};
+      slot_word <= slot_word_next;
+      slot_valid <= slot_valid_next;
       ref_ctl <= issue_ctl;
       ref_avail <= issue_avail;
     end
@@ -132,25 +211,27 @@ module ispr_ref
   // A later piece needs the lower half of the line (words 9 to 16) after a
   // horizontal split and the upper half (0 to 8) after a vertical one. The
   // boundary is read in the steps the line leaves free: 0 and 1 for a
-  // horizontal split, 3 and 4 for a vertical split.
+  // horizontal split, 3 and 4 for a vertical split, one slot a step.
   logic [2:0]      boundary_step;
+  logic            boundary_second;
   logic [2:0][4:0] line_word;
   logic [2:0][1:0] boundary_word;
   logic [2:0]      line_read;
   logic [2:0]      boundary_read;
 
   assign boundary_step = vertical ? 3'd3 : 3'd0;
+  assign boundary_second = step == boundary_step + 3'd1;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       line_word[s] = 5'(3 * step + 3'(s));
-      boundary_word[s] = step == boundary_step ? 2'(s) : 2'd3;
+      boundary_word[s] = slot_word[s][boundary_second];
       line_read[s] = reading & (line_word[s] < 5'(LINE_WORDS))
                    & (first_piece | (vertical ? line_word[s] <= 5'd8 : line_word[s] >= 5'd9));
       boundary_read[s] = reading & ~first_piece
-                       & ((step == boundary_step) | (step == boundary_step + 3'd1 && s == 0));
+                       & ((step == boundary_step & slot_valid[s][0]) | (boundary_second & slot_valid[s][1]));
       ram_rd_en[s] = (line_read[s] | boundary_read[s]) & ~stall;
-      ram_rd_addr[s] = boundary_read[s] ? boundary_addr + 6'(step - boundary_step)
+      ram_rd_addr[s] = boundary_read[s] ? boundary_addr + 6'(boundary_word[s])
                                         : line_addr + 6'(step);
     end
   end
@@ -192,7 +273,7 @@ module ispr_ref
   // Line word j (j >= 1) carries bundle samples 4j - 3 .. 4j, because the
   // above and left halves follow each other in both the word map and the
   // bundle. Line word j is read at step j / 3 from SRAM j mod 3 whatever the
-  // piece, and boundary word j also comes from SRAM j mod 3.
+  // piece.
   always_ff @(posedge fetch_clk) begin
     if (capture_line[0] && capture_word[0] == 5'd0) begin
       ref_line[0] <= read_sample[0][0];
@@ -205,9 +286,11 @@ module ispr_ref
       end
     end
     for (int j = 0; j < 4; j++) begin
-      if (capture_boundary[j % 3] && capture_boundary_word[j % 3] == 2'(j)) begin
-        for (int n = 0; n < 4; n++) begin
-          ref_boundary[4 * j + n] <= read_sample[j % 3][n];
+      for (int s = 0; s < 3; s++) begin
+        if (capture_boundary[s] && capture_boundary_word[s] == 2'(j)) begin
+          for (int n = 0; n < 4; n++) begin
+            ref_boundary[4 * j + n] <= read_sample[s][n];
+          end
         end
       end
     end
@@ -218,6 +301,13 @@ module ispr_ref
     if (rst_n && issue_valid) begin
       assert (!reading && capture_line == '0 && capture_boundary == '0)
         else $error("ispr_ref: fetch issued while the previous fetch is running");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && wb_go) begin
+      assert (wb_free[wb_bank])
+        else $error("ispr_ref: no free SRAM for boundary word %0d of context %0d", wb_index, wb_ctx);
     end
   end
 

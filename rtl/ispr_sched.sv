@@ -20,6 +20,7 @@ module ispr_sched
   input  logic [6:0]                 cmd_mode,
   input  logic                       cmd_split,
   input  logic [7:0]                 cmd_tag,
+  input  logic [6:0]                 cmd_qp,
 
   input  logic                       seal_valid,
   input  logic                       seal_bank,
@@ -27,8 +28,6 @@ module ispr_sched
   input  logic [3:0]                 seal_count1,
   input  logic [4:0]                 seal_avail0,
   input  logic [4:0]                 seal_avail1,
-
-  input  logic [CONTEXTS-1:0][6:0]   qp,
 
   output logic                       issue_valid,
   output piece_t                     issue_ctl,
@@ -108,7 +107,7 @@ module ispr_sched
   assign cmd_cand.mode = cmd_mode;
   assign cmd_cand.split = cmd_split;
   assign cmd_cand.tag = cmd_tag;
-  assign cmd_cand.qp = qp[cmd_ctx] + 7'd12;
+  assign cmd_cand.qp = cmd_qp + 7'd12;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
