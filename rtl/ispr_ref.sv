@@ -111,18 +111,16 @@ module ispr_ref
     end
   end
 
-  // boundary locations
-  logic [CONTEXTS-1:0][3:0][1:0] location;
+  // boundary locations, word k of context c at entry 4c + k
+  logic [4*CONTEXTS-1:0][1:0] location;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          location[c][k] <= 2'(k % 3);
-        end
+      for (int entry = 0; entry < 4 * CONTEXTS; entry++) begin
+        location[entry] <= 2'(entry % 4 % 3);
       end
     end else if (wb_go) begin
-      location[wb_ctx][wb_index] <= wb_bank;
+      location[{wb_ctx, wb_index}] <= wb_bank;
     end
   end
 
@@ -160,22 +158,32 @@ module ispr_ref
   logic [5:0] line_addr;
   logic [5:0] boundary_addr;
 
-  // Each SRAM holds up to two words of the boundary, read in two slots.
-  logic [2:0][1:0][1:0] slot_word_next;
-  logic [2:0][1:0]      slot_valid_next;
-  logic [2:0][1:0][1:0] slot_word;
-  logic [2:0][1:0]      slot_valid;
+  // Each SRAM holds up to two words of the boundary, read in two slots,
+  // slot n of SRAM s at entry 2s + n.
+  logic [2:0]      issue_ctx;
+  logic [3:0][1:0] issue_location;
+  logic [5:0][1:0] slot_word_next;
+  logic [5:0]      slot_valid_next;
+  logic [5:0][1:0] slot_word;
+  logic [5:0]      slot_valid;
+
+  assign issue_ctx = issue_ctl.ctx;
 
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      issue_location[k] = location[{issue_ctx, 2'(k)}];
+    end
     for (int s = 0; s < 3; s++) begin
-      slot_word_next[s] = '0;
-      slot_valid_next[s] = '0;
+      slot_word_next[2 * s] = '0;
+      slot_word_next[2 * s + 1] = '0;
+      slot_valid_next[2 * s] = 1'b0;
+      slot_valid_next[2 * s + 1] = 1'b0;
       for (int k = 3; k >= 0; k--) begin
-        if (location[issue_ctl.ctx][k] == 2'(s)) begin
-          slot_word_next[s][1] = slot_word_next[s][0];
-          slot_valid_next[s][1] = slot_valid_next[s][0];
-          slot_word_next[s][0] = 2'(k);
-          slot_valid_next[s][0] = 1'b1;
+        if (issue_location[k] == 2'(s)) begin
+          slot_word_next[2 * s + 1] = slot_word_next[2 * s];
+          slot_valid_next[2 * s + 1] = slot_valid_next[2 * s];
+          slot_word_next[2 * s] = 2'(k);
+          slot_valid_next[2 * s] = 1'b1;
         end
       end
     end
@@ -225,11 +233,11 @@ module ispr_ref
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       line_word[s] = 5'(3 * step + 3'(s));
-      boundary_word[s] = slot_word[s][boundary_second];
+      boundary_word[s] = slot_word[2 * s + int'(boundary_second)];
       line_read[s] = reading & (line_word[s] < 5'(LINE_WORDS))
                    & (first_piece | (vertical ? line_word[s] <= 5'd8 : line_word[s] >= 5'd9));
       boundary_read[s] = reading & ~first_piece
-                       & ((step == boundary_step & slot_valid[s][0]) | (boundary_second & slot_valid[s][1]));
+                       & ((step == boundary_step & slot_valid[2 * s]) | (boundary_second & slot_valid[2 * s + 1]));
       ram_rd_en[s] = (line_read[s] | boundary_read[s]) & ~stall;
       ram_rd_addr[s] = boundary_read[s] ? boundary_addr + 6'(boundary_word[s])
                                         : line_addr + 6'(step);
