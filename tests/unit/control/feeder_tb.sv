@@ -8,7 +8,6 @@ module feeder_tb;
 
   int unsigned seed = 1;
   int          cycles = 200000;
-  int          overflow_run = 0;
   int          burst_units = 0;
   int          burst_duty = 100;
   int          local_id = 2;
@@ -29,8 +28,6 @@ module feeder_tb;
   logic        fw_valid;
   logic [7:0]  fw_word;
   logic [63:0] fw_data;
-  logic        fw_ready = 1'b0;
-  logic        fw_urgent;
   logic        cmd_valid;
   logic        cmd_bank;
   logic        cmd_slot;
@@ -38,6 +35,7 @@ module feeder_tb;
   logic [6:0]  cmd_mode;
   logic        cmd_split;
   logic [7:0]  cmd_tag;
+  logic [6:0]  cmd_qp;
   logic        seal_valid;
   logic        seal_bank;
   logic [3:0]  seal_count0;
@@ -45,10 +43,10 @@ module feeder_tb;
   logic [4:0]  seal_avail0;
   logic [4:0]  seal_avail1;
   logic [1:0]  bank_engine = '0;
+  logic [CONTEXTS-1:0][6:0] qp = '0;
   logic        err_owned;
   logic        err_field;
   logic        cmd_bad;
-  logic        err_overflow;
 
   assign inst_id = 2'(local_id);
 
@@ -56,10 +54,13 @@ module feeder_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // expected words
+  // Expected words. A local word gets its due cycle when it leaves the west
+  // stage, and its action must come in exactly that cycle.
   typedef struct {
     logic [95:0] word;
     int          cycle;
+    logic [6:0]  qp;
+    int          due;
   } sent_t;
 
   sent_t through_queue[$];
@@ -72,9 +73,11 @@ module feeder_tb;
   int max_timed_latency = 0;
   int max_latency = 0;
   int resolved = 0;
+  int timed_local = 0;
+  int qp_checked = 0;
+  int max_waiting = 0;
   int resets = 0;
   int resets_in_handshake = 0;
-  int overflow_drops = 0;
   int count_by_event[string];
 
   // fout_ready history for the latency rule
@@ -122,6 +125,14 @@ module feeder_tb;
     return word;
   endfunction
 
+  // Every context gets a new QP in every cycle, so a command shows the
+  // value of its handshake cycle only if it was sampled in that cycle.
+  task automatic drive_qp();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      qp[c] = qp[c] + 7'($urandom_range(1, 127));
+    end
+  endtask
+
   // local word resolution
   task automatic expect_event(input string name);
     sent_t       head;
@@ -130,6 +141,8 @@ module feeder_tb;
     logic        bank;
     logic        slot;
     string       expected;
+    bit          pulse;
+    bit          steady;
     if (local_queue.size() == 0) begin
       fail($sformatf("%s with no local word outstanding", name));
       return;
@@ -151,6 +164,31 @@ module feeder_tb;
       fail($sformatf("word %h resolved as %s, expected %s", w, name, expected));
       return;
     end
+
+    // The error pulses are registered, so they come one cycle after the action would.
+    pulse = name == "owned" || name == "field";
+    if (head.due < 0) begin
+      fail($sformatf("word %h resolved as %s before it left the west stage", w, name));
+    end else if (cycle != head.due + int'(pulse)) begin
+      fail($sformatf("word %h resolved as %s in cycle %0d, %0d after it left the west stage", w, name, cycle,
+                     cycle - head.due + 1));
+    end
+
+    // with fout_ready steady, a local word acts two cycles after its fin handshake
+    steady = 1;
+    for (int k = head.cycle - 4; k <= head.cycle + 1; k++) begin
+      if (!ready_history.exists(k) || !ready_history[k]) begin
+        steady = 0;
+      end
+    end
+    if (steady && head.due >= 0) begin
+      timed_local++;
+      if (head.due != head.cycle + 1) begin
+        fail($sformatf("local word %h acted %0d cycles after its fin handshake with fout_ready high", w,
+                       head.due - head.cycle + 1));
+      end
+    end
+
     case (name)
       "source": begin
         if (src_wr_bank !== bank || src_wr_addr !== {slot, w[69:64]} || src_wr_data !== w[63:0]) begin
@@ -167,6 +205,11 @@ module feeder_tb;
             cmd_split !== w[74] || cmd_tag !== w[82:75] || cmd_bad !== (w[73:67] > 66)) begin
           fail($sformatf("command fields wrong for word %h", w));
         end
+        qp_checked++;
+        if (cmd_qp !== head.qp) begin
+          fail($sformatf("command %h left with QP %0d, context %0d had QP %0d at its fin handshake", w, cmd_qp,
+                         w[66:64], head.qp));
+        end
       end
       "seal": begin
         if (seal_bank !== bank || seal_count0 !== w[3:0] || seal_count1 !== w[7:4] ||
@@ -182,36 +225,32 @@ module feeder_tb;
   endtask
 
   // samples taken just before each edge
-  logic s_fin_fire;
-  logic s_fout_fire;
+  logic        s_fin_fire;
+  logic [6:0]  s_fin_qp;
+  logic        s_fout_fire;
   logic [95:0] s_fout_data;
 
   bit   reset_pending = 0;
   int   reset_hold = 0;
   int   ready_phase = 0;
   bit   ready_steady = 1;
-  int   wb_phase = 0;
   bit   engine_set[2] = '{0, 0};
   bit   quiet = 0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
-    void'($value$plusargs("overflow=%d", overflow_run));
     void'($value$plusargs("burst=%d", burst_units));
     void'($value$plusargs("duty=%d", burst_duty));
     void'($value$plusargs("inst=%d", local_id));
     void'($urandom(seed));
-    wb_phase = $urandom_range(0, 15);
     $display("feeder_tb: seed %0d, inst_id %0d, LANES %0d, %0s", seed, local_id, LANES,
-             overflow_run ? "overflow run" : burst_units != 0 ? "burst run" : "random run");
+             burst_units != 0 ? "burst run" : "random run");
 
     repeat (4) @(posedge clk);
     #1 rst_n = 1'b1;
 
-    if (overflow_run) begin
-      run_overflow();
-    end else if (burst_units != 0) begin
+    if (burst_units != 0) begin
       run_burst();
     end else begin
       run_random();
@@ -222,16 +261,16 @@ module feeder_tb;
     end
     $display("passing words %0d, timed %0d, latency of timed words max %0d, any word max %0d",
              passed_words, timed_words, max_timed_latency, max_latency);
-    $display("local words resolved %0d: source %0d reference %0d command %0d seal %0d owned %0d field %0d overflow %0d",
+    $display("local words resolved %0d: source %0d reference %0d command %0d seal %0d owned %0d field %0d",
              resolved, count_by_event["source"], count_by_event["reference"], count_by_event["command"],
-             count_by_event["seal"], count_by_event["owned"], count_by_event["field"], overflow_drops);
+             count_by_event["seal"], count_by_event["owned"], count_by_event["field"]);
+    $display("local words timed %0d, commands with QP checked %0d, at most %0d local words inside the port",
+             timed_local, qp_checked, max_waiting);
     $display("resets %0d, of which %0d during a fin handshake", resets, resets_in_handshake);
-    if (!overflow_run && burst_units == 0 && (timed_words < 1000 || resets_in_handshake < 3 || count_by_event["field"] == 0 ||
-                          count_by_event["owned"] == 0 || count_by_event["seal"] == 0)) begin
+    if (burst_units == 0 && (timed_words < 1000 || timed_local < 1000 || qp_checked < 1000 ||
+                             resets_in_handshake < 3 || count_by_event["field"] == 0 ||
+                             count_by_event["owned"] == 0 || count_by_event["seal"] == 0)) begin
       fail("random run too thin to cover the checks");
-    end
-    if (overflow_run && (overflow_drops != 2 || resolved != 5)) begin
-      fail($sformatf("expected 2 overflow drops and 5 words out, saw %0d and %0d", overflow_drops, resolved));
     end
     if (errors == 0) begin
       $display("PASS feeder_tb");
@@ -245,9 +284,9 @@ module feeder_tb;
   task automatic settle_edge();
     if (s_fin_fire) begin
       if (fin_data[F_DEST_HI:F_DEST_LO] == inst_id) begin
-        local_queue.push_back('{fin_data, cycle});
+        local_queue.push_back('{fin_data, cycle, s_fin_qp, -1});
       end else begin
-        through_queue.push_back('{fin_data, cycle});
+        through_queue.push_back('{fin_data, cycle, s_fin_qp, -1});
       end
       have_word = 0;
     end
@@ -289,8 +328,35 @@ module feeder_tb;
     end
   endtask
 
+  // A local word at the west stage output is taken at once and must act in
+  // the next cycle. The stage's output is probed inside the unit.
+  task automatic watch_west();
+    int index;
+    if (!(dut.west_valid && dut.west_local)) begin
+      return;
+    end
+    if (!dut.west_take) begin
+      fail($sformatf("local word %h held in the west stage", dut.west_data));
+      return;
+    end
+    index = -1;
+    foreach (local_queue[i]) begin
+      if (index < 0 && local_queue[i].due < 0) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("west stage gives out local word %h that was never sent", dut.west_data));
+    end else begin
+      if (dut.west_data !== local_queue[index].word) begin
+        fail($sformatf("west stage gives out local word %h, expected %h", dut.west_data, local_queue[index].word));
+      end
+      local_queue[index].due = cycle + 1;
+    end
+  endtask
+
   // events of the cycle, oldest decision first: the error pulses are
-  // registered, the actions come straight from the head of the FIFO
+  // registered, the actions come straight from the local register
   task automatic check_local_events();
     int dropped;
     int actions;
@@ -299,22 +365,17 @@ module feeder_tb;
     if (dropped > 1 || actions > 1) begin
       fail("more than one local word resolved in a cycle");
     end
-    if (err_overflow) begin
-      overflow_drops++;
-      if (!overflow_run) begin
-        fail("overflow under legal traffic");
-      end else if (local_queue.size() <= 4) begin
-        fail("overflow with fewer than five local words waiting");
-      end else begin
-        local_queue.delete(4);
-      end
-    end
     if (err_owned) expect_event("owned");
     if (err_field) expect_event("field");
     if (src_wr_en) expect_event("source");
     if (cmd_valid) expect_event("command");
     if (seal_valid) expect_event("seal");
-    if (fw_valid && fw_ready) expect_event("reference");
+    if (fw_valid) expect_event("reference");
+    while (local_queue.size() != 0 && local_queue[0].due >= 0 && local_queue[0].due + 1 < cycle) begin
+      fail($sformatf("local word %h left the west stage in cycle %0d and never acted", local_queue[0].word,
+                     local_queue[0].due - 1));
+      void'(local_queue.pop_front());
+    end
   endtask
 
   // scheduler stand-in: a seal makes its bank engine-owned one edge later
@@ -348,6 +409,7 @@ module feeder_tb;
     // outputs of the cycle, taken late in it
     ready_history[cycle] = fout_ready;
     s_fin_fire = fin_valid & fin_ready;
+    s_fin_qp = qp[fin_data[F_CTX_LO+:3]];
     s_fout_fire = fout_valid & fout_ready;
     s_fout_data = fout_data;
     if (fw_valid && (^fw_word === 1'bx)) begin
@@ -355,6 +417,12 @@ module feeder_tb;
     end
     if (!rst_n && (fin_ready || fout_valid)) begin
       fail("handshake output high during reset");
+    end
+    if (local_queue.size() > max_waiting) begin
+      max_waiting = local_queue.size();
+    end
+    if (rst_n) begin
+      watch_west();
     end
     check_local_events();
     if (seal_valid && seal_count0 + seal_count1 != 0) begin
@@ -371,15 +439,13 @@ module feeder_tb;
       end
       ready_phase--;
       fout_ready = ready_steady ? 1'b1 : 1'($urandom_range(0, 1));
-      // write-back takes the port 2 cycles of 16
-      fw_ready = ((cycle + wb_phase) % 16) >= 2;
       drive_bank_engine();
+      drive_qp();
 
       // a quiet spell now and then, after which every word must be out
       quiet = cycle % 5000 >= 4960;
       if (quiet) begin
         fout_ready = 1'b1;
-        fw_ready = 1'b1;
       end
       if (cycle % 5000 == 4999 && rst_n && (through_queue.size() != 0 || local_queue.size() != 0)) begin
         fail($sformatf("%0d passing and %0d local words still inside after a quiet spell", through_queue.size(),
@@ -430,9 +496,9 @@ module feeder_tb;
     // drain
     fin_valid = 1'b0;
     fout_ready = 1'b1;
-    fw_ready = 1'b1;
     repeat (40) begin
       drive_bank_engine();
+      drive_qp();
       #7;
       sample_cycle();
       @(posedge clk);
@@ -442,69 +508,47 @@ module feeder_tb;
     end
   endtask
 
-  // directed: a waiting reference word, three more local words, two too many,
-  // then one that enters the full FIFO in the cycle the reference word leaves
-  task automatic run_overflow();
-    logic [95:0] word;
-    fw_ready = 1'b0;
-    fout_ready = 1'b1;
-    for (int i = 0; i < 40; i++) begin
-      if (i < 6 || i == 10) begin
-        word = {$urandom, $urandom, $urandom};
-        word[63:40] = 24'(i);
-        word[F_DEST_HI:F_DEST_LO] = inst_id;
-        word[F_KIND_HI:F_KIND_LO] = i == 0 ? KIND_REFERENCE : KIND_SOURCE;
-        word[F_INDEX_LO+4:F_INDEX_LO] = 5'(i);
-        fin_valid = 1'b1;
-        fin_data = word;
-      end else begin
-        fin_valid = 1'b0;
-      end
-      fw_ready = i == 11 || i > 20;
-      #7;
-      sample_cycle();
-      @(posedge clk);
-      cycle++;
-      #1;
-      settle_edge();
-    end
-  endtask
-
-  // Legal CU loads sent back to back at a given share of the bus, against write-backs
-  // that take each reference SRAM as the loop does: four words a piece time
-  // to SRAMs 0, 1, 2 and 0 in consecutive cycles, each winning its SRAM.
+  // Legal CU loads and their commands sent back to back at a given share of
+  // the bus. Nothing ahead of the local register waits, so at most two local
+  // words are ever inside the port.
   task automatic run_burst();
     logic [95:0] words[$];
-    int          max_waiting = 0;
-    int          wb_start = 0;
-    int          offset;
+    int          commands = 0;
     fout_ready = 1'b1;
     for (int unit = 0; unit < burst_units; unit++) begin
       logic [1:0] cu;
+      int         first;
       cu = 2'($urandom_range(0, 3));
-      for (int i = 0; i < 81; i++) begin
+      first = words.size();
+      for (int i = 0; i < 89; i++) begin
         logic [95:0] word;
         word = {$urandom, $urandom, $urandom};
         word[F_DEST_HI:F_DEST_LO] = inst_id;
         word[F_BANK] = cu[1];
         word[F_SLOT] = cu[0];
-        word[63:40] = 24'(words.size());
         if (i < 64) begin
           word[F_KIND_HI:F_KIND_LO] = KIND_SOURCE;
           word[F_INDEX_LO+5:F_INDEX_LO] = 6'(i);
-        end else begin
+        end else if (i < 81) begin
           word[F_KIND_HI:F_KIND_LO] = KIND_REFERENCE;
           word[F_INDEX_LO+4:F_INDEX_LO] = 5'(i - 64);
+        end else begin
+          word[F_KIND_HI:F_KIND_LO] = KIND_COMMAND;
+          word[F_MODE_LO+6:F_MODE_LO] = 7'($urandom_range(0, 66));
+          commands++;
         end
         words.push_back(word);
       end
       // any order within the CU
-      for (int i = words.size() - 1; i > words.size() - 81; i--) begin
-        int          j = $urandom_range(words.size() - 81, i);
+      for (int i = words.size() - 1; i > first; i--) begin
+        int          j = $urandom_range(first, i);
         logic [95:0] swap = words[i];
         words[i] = words[j];
         words[j] = swap;
       end
+    end
+    foreach (words[i]) begin
+      words[i][63:40] = 24'(i);
     end
 
     while (words.size() != 0 || local_queue.size() != 0) begin
@@ -514,16 +558,8 @@ module feeder_tb;
       end
       fin_valid = have_word;
       fin_data = next_word;
-      if (cycle % PIECE_BEATS == 0) begin
-        wb_start = $urandom_range(0, PIECE_BEATS - 4);
-      end
-      offset = cycle % PIECE_BEATS - wb_start;
-      #1;
-      fw_ready = fw_urgent || !(offset >= 0 && offset < 4 && int'(fw_word) % 3 == offset % 3);
-      #6;
-      if (local_queue.size() > max_waiting) begin
-        max_waiting = local_queue.size();
-      end
+      drive_qp();
+      #7;
       sample_cycle();
       @(posedge clk);
       cycle++;
@@ -534,8 +570,13 @@ module feeder_tb;
         break;
       end
     end
-    $display("burst of %0d CUs at %0d%%: at most %0d local words inside the port", burst_units, burst_duty,
-             max_waiting);
+    $display("burst of %0d CUs at %0d%%: %0d commands", burst_units, burst_duty, commands);
+    if (max_waiting > 2) begin
+      fail($sformatf("%0d local words inside the port at once", max_waiting));
+    end
+    if (qp_checked != commands) begin
+      fail($sformatf("%0d of %0d commands came out", qp_checked, commands));
+    end
   endtask
 
 endmodule

@@ -25,13 +25,13 @@ module sched_tb;
   logic [6:0]               cmd_mode = '0;
   logic                     cmd_split = 1'b0;
   logic [7:0]               cmd_tag = '0;
+  logic [6:0]               cmd_qp = '0;
   logic                     seal_valid = 1'b0;
   logic                     seal_bank = 1'b0;
   logic [3:0]               seal_count0 = '0;
   logic [3:0]               seal_count1 = '0;
   logic [4:0]               seal_avail0 = '0;
   logic [4:0]               seal_avail1 = '0;
-  logic [CONTEXTS-1:0][6:0] qp = '0;
   logic                     issue_valid;
   piece_t                   issue_ctl;
   logic [4:0]               issue_avail;
@@ -112,6 +112,7 @@ module sched_tb;
     logic [6:0] mode;
     logic       split;
     logic [7:0] tag;
+    logic [6:0] qp;
     logic [3:0] count0;
     logic [3:0] count1;
     logic [4:0] avail0;
@@ -217,6 +218,7 @@ module sched_tb;
         cw.mode = 7'($urandom_range(0, 66));
         cw.split = 1'($urandom);
         cw.tag = 8'(tag_serial++);
+        cw.qp = random_qp();
         streams[bank].push_back(cw);
       end
     end
@@ -236,6 +238,7 @@ module sched_tb;
     bit    sent = 0;
     word_t w;
     cmd_valid = 1'b0;
+    cmd_qp = 7'($urandom);
     seal_valid = 1'b0;
     sent_valid = 0;
     order[0] = $urandom_range(0, 1);
@@ -252,6 +255,7 @@ module sched_tb;
       w.illegal = 1;
       w.mode = 7'($urandom_range(0, 66));
       w.tag = 8'hee;
+      w.qp = random_qp();
       if (kind == 0) begin
         for (int k = 0; k < CONTEXTS && !ok; k++) begin
           int cc = (c + k) % CONTEXTS;
@@ -329,6 +333,7 @@ module sched_tb;
       cmd_mode = w.mode;
       cmd_split = w.split;
       cmd_tag = w.tag;
+      cmd_qp = w.qp;
     end
   endtask
 
@@ -362,7 +367,7 @@ module sched_tb;
       c.mode = w.mode;
       c.split = w.split;
       c.tag = w.tag;
-      c.qp = 7'(qp[w.ctx] + 7'd12);
+      c.qp = w.qp + 7'd12;
       c.next_piece = 0;
       cands[w.ctx].push_back(c);
       allowed[w.bank][w.slot]--;
@@ -405,9 +410,13 @@ module sched_tb;
     end
     cand = cands[c][front];
     if (int'(ctl.piece) != cand.next_piece || ctl.mode !== cand.mode || ctl.split !== cand.split ||
-        ctl.tag !== cand.tag || ctl.bank !== cand.bank || ctl.slot !== cand.slot || ctl.qp !== cand.qp) begin
+        ctl.tag !== cand.tag || ctl.bank !== cand.bank || ctl.slot !== cand.slot) begin
       fail($sformatf("context %0d piece %0d fields %p, expected piece %0d of %p", c, ctl.piece, ctl,
                      cand.next_piece, cand));
+    end
+    if (ctl.qp !== cand.qp) begin
+      fail($sformatf("context %0d piece %0d carries Qp'Y %0d, expected %0d from its command's cmd_qp", c,
+                     ctl.piece, ctl.qp, cand.qp));
     end
     if (issue_avail !== avail_model[cand.bank][cand.slot]) begin
       fail($sformatf("issue_avail %b, expected %b", issue_avail, avail_model[cand.bank][cand.slot]));
@@ -567,11 +576,10 @@ module sched_tb;
     end
   endtask
 
-  task automatic drive_qp();
-    if (allow_illegal && $urandom_range(0, 3) == 0) begin
-      qp[$urandom_range(0, 7)] = 7'(int'($urandom_range(0, 75)) - 12);
-    end
-  endtask
+  // QpY of -12 to 63, so that Qp'Y covers 0 to 75
+  function automatic logic [6:0] random_qp();
+    return 7'(int'($urandom_range(0, 75)) - 12);
+  endfunction
 
   // one clock cycle of the whole bench
   task automatic step();
@@ -582,7 +590,6 @@ module sched_tb;
 
     // drive
     drive_stall();
-    drive_qp();
     drive_feeder();
     #6;
 

@@ -46,12 +46,12 @@ $(BUILD)/lanes%/pred/Vispr_pred: $(BUILD)/lanes%/ispr_pkg.sv $(PRED_RTL) $(COMMO
 		-CFLAGS "-O2 -DLANES=$* -I$(ROOT)/model" -LDFLAGS "$(MODEL_OBJECTS)" \
 		$(BUILD)/lanes$*/ispr_pkg.sv $(COMMON_RTL) $(PRED_RTL) $(CURDIR)/tb_pred.cpp
 
-$(BUILD)/lanes%/ref/Vref_harness: $(BUILD)/lanes%/ispr_pkg.sv $(REF_RTL) $(COMMON_RTL) tb_ref.cpp
+$(BUILD)/lanes%/ref/Vref_harness: $(BUILD)/lanes%/ispr_pkg.sv $(REF_RTL) $(COMMON_RTL) tb_ref.cpp ref_memory.h
 	$(VERILATOR) --Mdir $(dir $@) --top-module ref_harness \
 		-CFLAGS "-O2 -DLANES=$*" \
 		$(BUILD)/lanes$*/ispr_pkg.sv $(COMMON_RTL) $(REF_RTL) $(CURDIR)/tb_ref.cpp
 
-$(BUILD)/lanes%/chain/Vchain_harness: $(BUILD)/lanes%/ispr_pkg.sv $(REF_RTL) $(PRED_RTL) $(COMMON_RTL) chain_harness.sv tb_chain.cpp $(MODEL_OBJECTS)
+$(BUILD)/lanes%/chain/Vchain_harness: $(BUILD)/lanes%/ispr_pkg.sv $(REF_RTL) $(PRED_RTL) $(COMMON_RTL) chain_harness.sv tb_chain.cpp ref_memory.h $(MODEL_OBJECTS)
 	$(VERILATOR) --Mdir $(dir $@) --top-module chain_harness \
 		-CFLAGS "-O2 -DLANES=$* -I$(ROOT)/model" -LDFLAGS "$(MODEL_OBJECTS)" \
 		$(BUILD)/lanes$*/ispr_pkg.sv $(COMMON_RTL) $(filter-out ref_harness.sv,$(REF_RTL)) $(PRED_RTL) \

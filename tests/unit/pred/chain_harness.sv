@@ -11,11 +11,13 @@ module chain_harness
   input  logic                         fw_valid,
   input  logic [7:0]                   fw_word,
   input  logic [63:0]                  fw_data,
-  output logic                         fw_ready,
   input  logic                         wb_valid,
   input  logic [7:0]                   wb_word,
   input  logic [63:0]                  wb_data,
   output logic                         wb_ready,
+  output logic [2:0]                   ram_wr_en,
+  output logic [2:0][5:0]              ram_wr_addr,
+  output logic [2:0][63:0]             ram_wr_data,
   output logic                              pred_valid,
   output piece_t                            pred_ctl,
   output logic [BEAT_BITS-1:0]              pred_beat,
@@ -31,9 +33,6 @@ module chain_harness
   logic [2:0]       rd_en;
   logic [2:0][5:0]  rd_addr;
   logic [2:0][63:0] rd_data;
-  logic [2:0]       wr_en;
-  logic [2:0][5:0]  wr_addr;
-  logic [2:0][63:0] wr_data;
 
   ispr_ref u_ref (
     .clk         (clk),
@@ -46,8 +45,6 @@ module chain_harness
     .fw_valid    (fw_valid),
     .fw_word     (fw_word),
     .fw_data     (fw_data),
-    .fw_ready    (fw_ready),
-    .fw_urgent   (1'b0),
     .wb_valid    (wb_valid),
     .wb_word     (wb_word),
     .wb_data     (wb_data),
@@ -55,9 +52,9 @@ module chain_harness
     .ram_rd_en   (rd_en),
     .ram_rd_addr (rd_addr),
     .ram_rd_data (rd_data),
-    .ram_wr_en   (wr_en),
-    .ram_wr_addr (wr_addr),
-    .ram_wr_data (wr_data),
+    .ram_wr_en   (ram_wr_en),
+    .ram_wr_addr (ram_wr_addr),
+    .ram_wr_data (ram_wr_data),
     .ref_valid   (ref_valid),
     .ref_ctl     (ref_ctl),
     .ref_avail   (ref_avail),
@@ -87,10 +84,10 @@ module chain_harness
       .rd_en  (rd_en[s]),
       .rd_addr(rd_addr[s]),
       .rd_data(rd_data[s]),
-      .wr_en  (wr_en[s]),
-      .wr_addr(wr_addr[s]),
+      .wr_en  (ram_wr_en[s]),
+      .wr_addr(ram_wr_addr[s]),
       .wr_mask({64{1'b1}}),
-      .wr_data(wr_data[s])
+      .wr_data(ram_wr_data[s])
     );
   end
 

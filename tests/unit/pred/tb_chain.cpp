@@ -6,6 +6,7 @@
 #include <set>
 
 #include "Vchain_harness.h"
+#include "ref_memory.h"
 #include "verilated.h"
 
 extern "C" {
@@ -14,7 +15,6 @@ extern "C" {
 
 namespace {
 
-constexpr int WORDS = 192;
 constexpr int PIECE_BEATS = 64 / LANES;
 constexpr int LATENCY = 8 + 9;
 
@@ -59,7 +59,7 @@ int main(int argc, char **argv)
   std::mt19937_64 rng(seed);
 
   Vchain_harness dut;
-  uint64_t memory[WORDS];
+  ref_memory::Memory memory;
   dut.clk = 0;
   dut.rst_n = 0;
   dut.stall = 0;
@@ -74,21 +74,38 @@ int main(int argc, char **argv)
   }
   dut.rst_n = 1;
 
-  for (int w = 0; w < WORDS; w++) {
-    memory[w] = rng();
+  // every line word through the feeder, every boundary written back alongside
+  long cycle = 0;
+  int preload_ctx = 0;
+  for (int i = 0; i < 68 || memory.group_active || preload_ctx < 8; i++, cycle++) {
+    if (!memory.group_active && preload_ctx < 8)
+      memory.start_group(preload_ctx++);
+    bool fw_valid = i < 68;
+    int fw_word = 18 * (i / 17) + i % 17;
+    uint64_t fw_data = rng();
+    uint64_t wb_data = rng();
     dut.clk = 0;
-    dut.fw_valid = 1;
-    dut.fw_word = w;
-    dut.fw_data = memory[w];
+    dut.fw_valid = fw_valid;
+    dut.fw_word = fw_word;
+    dut.fw_data = fw_data;
+    dut.wb_valid = memory.group_active;
+    dut.wb_word = memory.wb_word();
+    dut.wb_data = wb_data;
     dut.eval();
+    memory.cycle(cycle, false, fw_valid, fw_word, fw_data, memory.group_active, wb_data, dut.wb_ready,
+                 ref_memory::writes_of(dut));
     dut.clk = 1;
     dut.eval();
   }
   dut.fw_valid = 0;
+  dut.wb_valid = 0;
 
   std::deque<Issue> in_flight;
   std::set<int> fetch_words;
+  int fetch_ctx = -1;
   long fetch_end = -1;
+  bool wb_valid = false;
+  uint64_t wb_data = 0;
   long errors = 0;
   long checked = 0;
   long issued = 0;
@@ -98,25 +115,30 @@ int main(int argc, char **argv)
   int beat = 0;
   bool in_piece = false;
 
-  while (checked < pieces_wanted) {
+  for (; checked < pieces_wanted; cycle++) {
     if (stall_left == 0 && rng() % 60 == 0)
       stall_left = 1 + rng() % 10;
     bool stall = stall_left > 0;
     if (stall_left > 0)
       stall_left--;
 
-    // writes keep away from the words of a fetch in flight
+    // Writes keep away from the words of a fetch in flight, and a boundary
+    // write-back is four words of one context in order.
     bool fetching = run_cycle <= fetch_end;
     bool fw = rng() % 2 == 0;
-    int fw_word = rng() % WORDS;
-    bool wb = rng() % 3 == 0;
-    int wb_word = 72 + rng() % 48;
+    int fw_word = 18 * (rng() % 4) + rng() % 17;
     if (fetching && fetch_words.count(fw_word))
       fw = false;
-    if (fetching && fetch_words.count(wb_word))
-      wb = false;
     uint64_t fw_data = rng();
-    uint64_t wb_data = rng();
+    if (!memory.group_active && rng() % 6 == 0) {
+      int ctx = rng() % 8;
+      if (!(fetching && ctx == fetch_ctx))
+        memory.start_group(ctx);
+    }
+    if (memory.group_active && !wb_valid && rng() % 4 != 0) {
+      wb_valid = true;
+      wb_data = rng();
+    }
 
     bool issue = !stall && issued < pieces_wanted && run_cycle >= next_issue;
     Issue next{};
@@ -130,26 +152,24 @@ int main(int argc, char **argv)
       next.avail = rng() % 32;
       next.seq = rng() % 8;
       int line_base = 18 * (2 * next.bank + next.slot);
-      int boundary_base = 72 + 6 * next.ctx;
-      if ((fw && (fw_word / 18 == 2 * next.bank + next.slot || fw_word / 6 == boundary_base / 6)) ||
-          (wb && wb_word / 6 == boundary_base / 6)) {
+      if ((fw && fw_word / 18 == 2 * next.bank + next.slot) ||
+          (memory.group_active && memory.group_ctx == next.ctx)) {
         issue = false;
       } else {
         uint16_t line[ISPR_LINE_SAMPLES];
         uint16_t boundary[ISPR_BOUNDARY_SAMPLES];
-        line[0] = field(memory[line_base], 0);
+        line[0] = field(memory.line[line_base], 0);
         for (int j = 1; j <= 16; j++)
           for (int n = 0; n < 4; n++)
-            line[4 * j - 3 + n] = field(memory[line_base + j], n);
+            line[4 * j - 3 + n] = field(memory.line[line_base + j], n);
         for (int i = 0; i < 16; i++)
-          boundary[i] = field(memory[boundary_base + i / 4], i % 4);
+          boundary[i] = field(memory.boundary[next.ctx][i / 4], i % 4);
         ispr_predict_piece(line, next.avail, next.piece ? boundary : nullptr, next.split,
                            next.piece, next.mode, next.expected);
         fetch_words.clear();
         for (int j = 0; j < 18; j++)
           fetch_words.insert(line_base + j);
-        for (int j = 0; j < 6; j++)
-          fetch_words.insert(boundary_base + j);
+        fetch_ctx = next.ctx;
       }
     }
 
@@ -161,8 +181,8 @@ int main(int argc, char **argv)
     dut.fw_valid = fw;
     dut.fw_word = fw_word;
     dut.fw_data = fw_data;
-    dut.wb_valid = wb;
-    dut.wb_word = wb_word;
+    dut.wb_valid = wb_valid;
+    dut.wb_word = memory.wb_word();
     dut.wb_data = wb_data;
     dut.eval();
 
@@ -216,16 +236,20 @@ int main(int argc, char **argv)
       run_cycle++;
     }
 
-    if (dut.fw_ready)
-      memory[fw_word] = fw_data;
-    if (dut.wb_ready)
-      memory[wb_word] = wb_data;
+    memory.cycle(cycle, stall, fw, fw_word, fw_data, wb_valid, wb_data, dut.wb_ready,
+                 ref_memory::writes_of(dut));
+    if (wb_valid && !stall)
+      wb_valid = false;
 
     dut.clk = 1;
     dut.eval();
   }
 
-  printf("ispr_ref + ispr_pred LANES=%d: %ld pieces, %ld mismatches\n", LANES, checked, errors);
+  errors += memory.errors;
+  printf("ispr_ref + ispr_pred LANES=%d: %ld pieces, %ld feeder writes, %ld write-backs, %ld "
+         "write-backs moved off their first SRAM, %ld errors\n",
+         LANES, checked, memory.feeder_writes, memory.writebacks,
+         memory.moved_by_feeder + memory.moved_by_limit, errors);
   dut.final();
   return errors ? 1 : 0;
 }

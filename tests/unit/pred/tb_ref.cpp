@@ -5,11 +5,11 @@
 #include <set>
 
 #include "Vref_harness.h"
+#include "ref_memory.h"
 #include "verilated.h"
 
 namespace {
 
-constexpr int WORDS = 192;
 constexpr int LATENCY = 8;
 constexpr int PIECE_BEATS = 64 / LANES;
 
@@ -34,7 +34,7 @@ uint64_t pack_ctl(const Fetch &f)
   return ctl;
 }
 
-// words a fetch reads: the line words the piece needs, and the boundary after piece 0
+// line words a fetch reads
 std::set<int> fetch_words(const Fetch &f)
 {
   std::set<int> words;
@@ -42,10 +42,6 @@ std::set<int> fetch_words(const Fetch &f)
   for (int j = 0; j <= 16; j++) {
     if (f.piece == 0 || (f.split ? j <= 8 : j >= 9))
       words.insert(line + j);
-  }
-  if (f.piece != 0) {
-    for (int j = 0; j < 4; j++)
-      words.insert(72 + 6 * f.ctx + j);
   }
   return words;
 }
@@ -90,7 +86,7 @@ int main(int argc, char **argv)
   std::mt19937_64 rng(seed);
 
   Vref_harness dut;
-  uint64_t memory[WORDS];
+  ref_memory::Memory memory;
   dut.clk = 0;
   dut.rst_n = 0;
   dut.stall = 0;
@@ -105,29 +101,36 @@ int main(int argc, char **argv)
   }
   dut.rst_n = 1;
 
-  // preload every word through the feeder port
-  for (int w = 0; w < WORDS; w++) {
-    memory[w] = rng();
+  // Preload: every line word through the feeder port, while the boundaries
+  // of all eight contexts are written back alongside.
+  long cycle = 0;
+  int preload_ctx = 0;
+  for (int i = 0; i < 68 || memory.group_active || preload_ctx < 8; i++, cycle++) {
+    if (!memory.group_active && preload_ctx < 8)
+      memory.start_group(preload_ctx++);
+    bool fw_valid = i < 68;
+    int fw_word = 18 * (i / 17) + i % 17;
+    uint64_t fw_data = rng();
+    uint64_t wb_data = rng();
     dut.clk = 0;
-    dut.fw_valid = 1;
-    dut.fw_word = w;
-    dut.fw_data = memory[w];
+    dut.fw_valid = fw_valid;
+    dut.fw_word = fw_word;
+    dut.fw_data = fw_data;
+    dut.wb_valid = memory.group_active;
+    dut.wb_word = memory.wb_word();
+    dut.wb_data = wb_data;
     dut.eval();
-    if (!dut.fw_ready) {
-      printf("ERROR preload word %d not accepted\n", w);
-      return 1;
-    }
+    memory.cycle(cycle, false, fw_valid, fw_word, fw_data, memory.group_active, wb_data, dut.wb_ready,
+                 ref_memory::writes_of(dut));
     dut.clk = 1;
     dut.eval();
   }
   dut.fw_valid = 0;
+  dut.wb_valid = 0;
 
   long errors = 0;
   long fetches = 0;
-  long feeder_writes = 0;
-  long writebacks = 0;
-  long feeder_won = 0;
-  long both_written = 0;
+  long feeder_in_stall = 0;
   long run_cycle = 0;
   long next_issue = 0;
   long stall_cycles = 0;
@@ -135,29 +138,19 @@ int main(int argc, char **argv)
   bool fetching = false;
   bool issue_pending = false;
   Fetch fetch{};
-  bool fw_pending = false;
-  bool wb_pending = false;
-  int fw_word = 0;
-  int wb_word = 0;
-  uint64_t fw_data = 0;
+  bool wb_valid = false;
   uint64_t wb_data = 0;
 
-  auto pick_word = [&](bool boundary) {
-    for (;;) {
-      int w = boundary ? 72 + rng() % 48 : rng() % WORDS;
-      if (!fetching || !fetch.words.count(w))
-        return w;
-    }
-  };
-
-  for (long cycle = 0; cycle < cycles; cycle++) {
-    // Long stalls come now and then, so the feeder is seen to win the port.
+  for (long end = cycle + cycles; cycle < end; cycle++) {
+    // long stalls now and then, with the feeder writing throughout
     if (stall_left == 0 && rng() % 40 == 0)
       stall_left = 1 + rng() % ((rng() % 8 == 0) ? 200 : 8);
     bool stall = stall_left > 0;
     if (stall_left > 0)
       stall_left--;
 
+    // A fetch never meets a write-back of its own context, because the
+    // scheduler issues a piece only after its predecessor's boundary is in.
     if (!fetching && !issue_pending && run_cycle >= next_issue && rng() % 4 == 0) {
       fetch.bank = rng() % 2;
       fetch.slot = rng() % 2;
@@ -167,20 +160,27 @@ int main(int argc, char **argv)
       fetch.avail = rng() % 32;
       fetch.seq = rng() % 8;
       fetch.words = fetch_words(fetch);
-      // a request already waiting may not hit a word of the fetch
-      if (!(fw_pending && fetch.words.count(fw_word)) && !(wb_pending && fetch.words.count(wb_word))) {
+      if (!(memory.group_active && memory.group_ctx == fetch.ctx)) {
         issue_pending = true;
         fetching = true;
       }
     }
-    if (!fw_pending && rng() % 2 == 0) {
-      fw_pending = true;
-      fw_word = pick_word(false);
-      fw_data = rng();
+
+    // feeder words keep away from the line being fetched
+    bool fw_valid = rng() % 2 == 0;
+    int fw_word;
+    do {
+      fw_word = 18 * (rng() % 4) + rng() % 17;
+    } while (fetching && fetch.words.count(fw_word));
+    uint64_t fw_data = rng();
+
+    if (!memory.group_active && rng() % 6 == 0) {
+      int ctx = rng() % 8;
+      if (!(fetching && ctx == fetch.ctx))
+        memory.start_group(ctx);
     }
-    if (!wb_pending && rng() % 3 == 0) {
-      wb_pending = true;
-      wb_word = pick_word(true);
+    if (memory.group_active && !wb_valid && rng() % 4 != 0) {
+      wb_valid = true;
       wb_data = rng();
     }
 
@@ -189,29 +189,15 @@ int main(int argc, char **argv)
     dut.issue_valid = issue_pending && !stall;
     dut.issue_ctl = pack_ctl(fetch);
     dut.issue_avail = fetch.avail;
-    dut.fw_valid = fw_pending;
+    dut.fw_valid = fw_valid;
     dut.fw_word = fw_word;
     dut.fw_data = fw_data;
-    dut.wb_valid = wb_pending;
-    dut.wb_word = wb_word;
+    dut.wb_valid = wb_valid;
+    dut.wb_word = memory.wb_word();
     dut.wb_data = wb_data;
     dut.eval();
 
-    // write port rule
-    bool same_ram = fw_pending && wb_pending && fw_word % 3 == wb_word % 3;
-    bool want_wb = wb_pending && !stall;
-    bool want_fw = fw_pending && !(want_wb && same_ram);
-    if (dut.wb_ready != want_wb || dut.fw_ready != want_fw) {
-      printf("ERROR cycle %ld: stall %d fw %d/%d wb %d/%d same SRAM %d\n", cycle, stall,
-             fw_pending, dut.fw_ready, wb_pending, dut.wb_ready, same_ram);
-      errors++;
-    }
-    if (stall && same_ram && dut.fw_ready)
-      feeder_won++;
-    if (dut.fw_ready && dut.wb_ready)
-      both_written++;
-
-    // fetch result, seen in a cycle that is not stalled
+    // fetch result, seen in a cycle that is not stalled, before this cycle's writes
     if (!stall) {
       if (dut.ref_valid) {
         if (!fetching || issue_pending) {
@@ -233,7 +219,7 @@ int main(int argc, char **argv)
               continue;
             for (int n = 0; n < (j == 0 ? 1 : 4); n++) {
               int index = j == 0 ? 0 : 4 * j - 3 + n;
-              int want = word_sample(memory[line + j], n);
+              int want = word_sample(memory.line[line + j], n);
               int got = bundle_sample(dut.ref_line, index);
               if (got != want) {
                 if (errors < 40)
@@ -245,12 +231,12 @@ int main(int argc, char **argv)
           }
           if (fetch.piece != 0) {
             for (int i = 0; i < 16; i++) {
-              int want = word_sample(memory[72 + 6 * fetch.ctx + i / 4], i % 4);
+              int want = word_sample(memory.boundary[fetch.ctx][i / 4], i % 4);
               int got = bundle_sample(dut.ref_boundary, i);
               if (got != want) {
                 if (errors < 40)
-                  printf("ERROR fetch %ld: boundary sample %d is %d, expected %d\n", fetches, i,
-                         got, want);
+                  printf("ERROR fetch %ld: context %d boundary sample %d is %d, expected %d\n",
+                         fetches, fetch.ctx, i, got, want);
                 errors++;
               }
             }
@@ -267,28 +253,28 @@ int main(int argc, char **argv)
       run_cycle++;
     } else {
       stall_cycles++;
+      if (fw_valid)
+        feeder_in_stall++;
     }
 
-    if (dut.fw_ready) {
-      memory[fw_word] = fw_data;
-      fw_pending = false;
-      feeder_writes++;
-    }
-    if (dut.wb_ready) {
-      memory[wb_word] = wb_data;
-      wb_pending = false;
-      writebacks++;
-    }
+    memory.cycle(cycle, stall, fw_valid, fw_word, fw_data, wb_valid, wb_data, dut.wb_ready,
+                 ref_memory::writes_of(dut));
+    if (wb_valid && !stall)
+      wb_valid = false;
 
     dut.clk = 1;
     dut.eval();
   }
 
-  printf("ispr_ref LANES=%d: %ld fetches, %ld feeder writes, %ld write-backs, %ld feeder wins "
-         "in stall, %ld cycles with both writes, %ld stall cycles, %ld errors\n",
-         LANES, fetches, feeder_writes, writebacks, feeder_won, both_written, stall_cycles,
-         errors);
-  if (fetches < 1000 || feeder_won < 100 || both_written < 100) {
+  errors += memory.errors;
+  printf("ispr_ref LANES=%d: %ld fetches, %ld feeder writes (%ld in stall), %ld write-backs "
+         "(%ld cycles held by a stall), %ld cycles with both writes, %ld write-backs moved off "
+         "their first SRAM by the feeder and %ld by the two-word limit, %ld stall cycles, %ld errors\n",
+         LANES, fetches, memory.feeder_writes, feeder_in_stall, memory.writebacks,
+         memory.held_by_stall, memory.both_written, memory.moved_by_feeder, memory.moved_by_limit,
+         stall_cycles, errors);
+  if (fetches < 1000 || feeder_in_stall < 100 || memory.held_by_stall < 100 ||
+      memory.both_written < 100 || memory.moved_by_feeder < 100 || memory.moved_by_limit < 100) {
     printf("ERROR too little traffic to be a test\n");
     errors++;
   }
