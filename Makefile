@@ -47,6 +47,7 @@ units:
 include flow/flow.mk
 include flow/views.mk
 include tb/scan/scan.mk
+include tb/lanes.mk
 include flow/pair/pair.mk
 include flow/clock_bound.mk
 include flow/handoff.mk
@@ -75,7 +76,7 @@ ir_estimate: place
 	  openroad -exit -no_init -threads 4 -log $(FLOW_STAGES)/ir_estimate.log scripts/ir_estimate.tcl
 
 # continuous integration: the README's test command
-ci: selftest bench mutants xcheck place_timing floorplan_check check_vt early
+ci: selftest bench bench-lanes4 mutants xcheck place_timing floorplan_check check_vt early
 
 # Every level to GDS, the sign-off command on each, and the project's own
 # scripts. Each part runs even when an earlier one fails, and the target

@@ -75,8 +75,8 @@
       "+test=alternate",
       "+test=stalls",
       "+test=illegal",
-      "+test=banks",
-      "+test=qp",
+      "+test=banks,ref_burst",
+      "+test=qp,qp_accept",
       "+test=resets +verilator+rand+reset+2",
       "+test=errors",
       "+test=random +seed=1",

@@ -74,7 +74,8 @@
       "+test=hold",
       "+test=stalls",
       "+test=contexts",
-      "+test=errors"
+      "+test=errors",
+      "+test=qp_accept"
     ],
     "timescale": "1ns/1ps"
   },

@@ -172,6 +172,63 @@ module ispr_pair_tb;
       end
     endtask
 
+    // The block's QP sweep on u_ispr1, which takes a command 2 cycles after the pair, then the source
+    // of the integration notes: QP[3] written and answered, command 1 for context 3, and the write of
+    // the next QP started as command 1 goes on the bus, which the slave takes 3 cycles after the pair
+    // took command 1. Command 1 keeps the first QP. Last, the sweep on u_ispr0.
+    static task automatic test_qp_accept();
+      batch_t batch;
+      longint start;
+      longint handshake;
+      int lead;
+      int first_record;
+      int next_record;
+      int tag;
+      int resp;
+      load_cases("qp");
+      through_rate = 30;
+      arm_watchdog(200000);
+      qp_accept_cases(1);
+
+      first_record = cu_first[0] + 1;
+      next_record = cu_first[0] + 5;
+      batch = new(1, 0);
+      batch.add_one(0, first_record, 3);
+      batch.add_one(0, next_record, 3);
+      wait_bank(1, 0);
+      load_bank(batch);
+      wait_feeder_idle();
+
+      // Both writes start after a clk edge between aclk edges, the first to learn how long the slave
+      // takes. The command is planned so that the second is taken 3 cycles after its handshake.
+      clk_drive();
+      while (aclk) clk_drive();
+      start = edge_count;
+      write_check(1, ADDR_QP + 12, qp_value(qp_of(first_record)));
+      lead = int'(write_accept_clk_edge[1] - start);
+      clk_drive();
+      while (aclk) clk_drive();
+      start = edge_count + 8;
+      handshake = start + lead - 3;
+      queue_command(1, 0, 0, first_record, 3, handshake - 1, tag);
+      fork
+        begin
+          while (edge_count < start) clk_drive();
+          axi_write(1, ADDR_QP + 12, qp_value(qp_of(next_record)), 4'hf, resp);
+        end
+        while (command_unsent[1][3] > 0) clk_drive();
+      join
+      if (resp != int'(OKAY)) fail($sformatf("instance 1: QP write answered %0d", resp));
+      if (command_edge[1][3] != handshake || write_accept_clk_edge[1] != handshake + 3) begin
+        fail($sformatf("command 1 taken at edge %0d and its next QP at %0d, planned %0d and %0d",
+                       command_edge[1][3], write_accept_clk_edge[1], handshake, handshake + 3));
+      end
+      queue_command(1, 0, 0, next_record, 3, 0, tag);
+      wait_done(1);
+
+      qp_accept_cases(0);
+    endtask
+
     // clears racing errors on each instance
     static task automatic test_errors();
       load_cases("small");
@@ -195,6 +252,7 @@ module ispr_pair_tb;
         "stalls": test_stalls();
         "contexts": test_contexts();
         "errors": test_errors();
+        "qp_accept": test_qp_accept();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -321,9 +321,7 @@ module ispr_tb;
       send_batch(second);
       wait_done(0);
 
-      // Reference words at the full bus rate, grouped by the SRAM that holds them, while horizontal
-      // candidates run on the other bank. The FIFO backs up behind the boundary write-backs until
-      // the feeder wins the port, so write-backs are held for several cycles.
+      // reference words grouped by SRAM at the full bus rate while horizontal candidates write back
       for (int k = 0; k < 4; k++) begin
         batch = horizontal_batch(k % 2, 2 * k);
         wait_bank(0, batch.bank);
@@ -350,6 +348,107 @@ module ispr_tb;
       batch.add(1, cu_first[2], 8);
       send_batch(batch);
       wait_done(0);
+    endtask
+
+    // reference bursts
+
+    // Two CUs of eight candidates, each CU's on contexts 0 to 7. With vertical set, each CU's vertical
+    // candidates are taken twice instead, because a vertical piece writes a boundary word every
+    // quarter piece, so every piece meets the reference words with write-backs in flight.
+    static function automatic batch_t full_batch(int bank, int u, bit vertical);
+      batch_t batch;
+      batch = new(0, bank);
+      for (int s = 0; s < 2; s++) begin
+        int first;
+        int chosen [$];
+        first = cu_first[(u + s) % cu_first.size()];
+        for (int k = 0; k < 8; k++) begin
+          if (!vertical || word_of(first + k, REC_SPLIT) == 1) chosen.push_back(first + k);
+        end
+        if (chosen.size() == 0) chosen.push_back(first);
+        for (int k = 0; k < 8; k++) begin
+          batch.add_one(s, chosen[k % chosen.size()], k);
+        end
+      end
+      return batch;
+    endfunction
+
+    // While one bank runs two CUs of eight on all contexts, the other takes its source words and then
+    // its 34 reference words back to back, the burst starting in every cycle of a piece time after a
+    // piece start. The bursts are grouped by SRAM, first while vertical candidates run and then while
+    // each CU's own candidates run, and last in random orders.
+    static task automatic test_ref_burst();
+      batch_t batch;
+      bit phases [3][64];
+      int running;
+      load_cases("workload");
+      if (cu_first.size() < 4) fail("workload set needs four CUs");
+      foreach (cu_size[u]) begin
+        if (cu_size[u] < 8) fail("workload CUs need eight candidates");
+      end
+      through_rate = 30;
+      arm_watchdog(longint'(3 * piece_time() + 1) * 32 * candidate_time() + 20000);
+      running = 0;
+      send_batch(full_batch(running, 0, 1));
+      for (int trial = 0; trial < 3 * piece_time(); trial++) begin
+        logic [95:0] words [$];
+        longint anchor;
+        longint first;
+        longint earlier_words;
+        int kind;
+        kind = trial / piece_time();
+        batch = full_batch(1 - running, 2 * trial + 2, trial + 1 < piece_time());
+        wait_bank(0, batch.bank);
+
+        // source words at the usual rate
+        for (int s = 0; s < 2; s++) begin
+          for (int i = 0; i < 64; i++) begin
+            words.push_back(source_word(0, batch.bank, s, batch.cu_record[s], i));
+          end
+        end
+        words.shuffle();
+        foreach (words[k]) begin
+          push_word(words[k]);
+        end
+        wait_words_sent(0);
+
+        // reference words one a cycle from a planned cycle of the piece
+        words.delete();
+        if (kind == 2) begin
+          for (int s = 0; s < 2; s++) begin
+            for (int j = 0; j < 17; j++) begin
+              words.push_back(reference_word(0, batch.bank, s, batch.cu_record[s], j));
+            end
+          end
+          words.shuffle();
+        end else begin
+          grouped_references(batch, words);
+        end
+        wait_piece_start(0);
+        anchor = piece_start_edge[0];
+        earlier_words = local_accepted;
+        foreach (words[k]) begin
+          push_word(words[k], anchor + 1 + trial % piece_time() + k);
+        end
+        push_seal(batch);
+        while (local_accepted == earlier_words) clk_drive();
+        first = local_accept_edge;
+        while (local_accepted < earlier_words + words.size()) clk_drive();
+        if (local_accept_edge - first != words.size() - 1) begin
+          fail($sformatf("reference burst took %0d cycles for %0d words", local_accept_edge - first + 1, words.size()));
+        end
+        phases[kind][(first - anchor) % piece_time()] = 1;
+
+        send_commands(batch);
+        running = batch.bank;
+      end
+      wait_done(0);
+      for (int phase = 0; phase < piece_time(); phase++) begin
+        if (!phases[0][phase] || !phases[1][phase] || !phases[2][phase]) begin
+          fail($sformatf("no reference burst started %0d cycles after a piece start", phase));
+        end
+      end
+      $display("reference bursts from every cycle of the %0d-cycle piece time, grouped by SRAM and shuffled", piece_time());
     endtask
 
     // QP
@@ -389,14 +488,13 @@ module ispr_tb;
         read_check(0, ADDR_QP + 8, -32'sd12);
       end
 
-      // aresetn while two candidates of context 4 are in flight: they keep their QP
+      // aresetn just after two commands of context 4 were accepted: they keep their QP
       batch = new(0, 1);
       batch.add(0, first, number);
       load_bank(batch);
       send_command(0, 1, 0, first + number - 1, 4, tag);
       send_command(0, 1, 0, first, 4, tag);
       wait_feeder_idle();
-      cycles(QP_GUARD);
       aclk_drive();
       aresetn = 0;
       forget_aclk_domain();
@@ -443,6 +541,15 @@ module ispr_tb;
       join
       qp_model[0][5] = 17;
       read_check(0, ADDR_QP + 20, 32'd17);
+    endtask
+
+    // QP at the command's handshake
+
+    static task automatic test_qp_accept();
+      load_cases("qp");
+      through_rate = 30;
+      arm_watchdog(200000);
+      qp_accept_cases(0);
     endtask
 
     static task automatic held_write();
@@ -550,7 +657,7 @@ module ispr_tb;
       int count;
       count = 0;
       for (int c = 0; c < 8; c++) begin
-        if (command_unsent[0][c] == 0 && edge_count >= command_edge[0][c] + QP_GUARD) count++;
+        if (qp_free(0, c)) count++;
       end
       return count;
     endfunction
@@ -824,27 +931,28 @@ module ispr_tb;
       wait_done(0);
     endtask
 
+    // A comma-separated list of tests runs them in turn in one run, as the sign-off list does for two
+    // pairs because its tool takes at most twelve runs of a bench.
     static task automatic run();
       int seed;
+      string names [$];
+      int from;
       seed = 1;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          names.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
       power_on_reset();
-      case (test_name)
-        "workload": run_set("workload", 1);
-        "edges": run_set("edges", 0);
-        "modes": run_set("modes", 0);
-        "alternate": test_alternate();
-        "stalls": test_stalls();
-        "illegal": test_illegal();
-        "banks": test_banks();
-        "qp": test_qp();
-        "resets": test_resets();
-        "errors": test_errors();
-        "random": test_random();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (names[k]) begin
+        if (k > 0) wait_done(0);
+        run_one(names[k]);
+      end
 
       // common end: nothing left over and the registers at rest
       stall_from[0] = 0;
@@ -860,6 +968,25 @@ module ispr_tb;
                candidates_done[0], beats_checked[0], through_checked, through_latency_min, through_latency_max, local_accepted);
       if (test_name != "errors" && candidates_done[0] == 0) fail("no candidate was checked");
       pass();
+    endtask
+
+    static task automatic run_one(string name);
+      case (name)
+        "workload": run_set("workload", 1);
+        "edges": run_set("edges", 0);
+        "modes": run_set("modes", 0);
+        "alternate": test_alternate();
+        "stalls": test_stalls();
+        "illegal": test_illegal();
+        "banks": test_banks();
+        "qp": test_qp();
+        "qp_accept": test_qp_accept();
+        "ref_burst": test_ref_burst();
+        "resets": test_resets();
+        "errors": test_errors();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
     endtask
 
   endclass

@@ -36,9 +36,6 @@
   // legal tags cycle below TAG_LEGAL, so a dropped command's tag never matches live work
   localparam int TAG_LEGAL = 200;
 
-  // edges a context's QP must stay put after its command was accepted on fin
-  localparam int QP_GUARD = 32;
-
   // ports
   logic clk;
   logic aclk;
@@ -218,6 +215,7 @@
   longint candidates_done [INSTANCES];
   longint done_edges [INSTANCES][4096];
   int piece_starts [INSTANCES];
+  longint piece_start_edge [INSTANCES];
   int split_changes [INSTANCES];
   int last_split [INSTANCES];
   longint idle_ready_cycles = 0;
@@ -725,6 +723,7 @@
       end
       if (index == 0) begin
         piece_starts[inst]++;
+        piece_start_edge[inst] = accept_edge;
         if (last_split[inst] >= 0 && last_split[inst] != int'(beat[151])) begin
           split_changes[inst]++;
         end
@@ -1121,7 +1120,14 @@
       end
     endtask
 
-    // a context that may take a command now (credit and QP guard), -1 if none
+    // A context's QP may be rewritten once its last command has been accepted by its own instance.
+    // A word for instance k gets there 2k cycles after the row takes it while fout_ready stays high,
+    // as it does in every pair run.
+    static function automatic bit qp_free(int inst, int ctx);
+      return command_unsent[inst][ctx] == 0 && edge_count >= command_edge[inst][ctx] + 2 * inst;
+    endfunction
+
+    // a context that may take a command now (credit and QP rule), -1 if none
     static function automatic int free_context(int inst, int wanted);
       int best;
       best = -1;
@@ -1129,8 +1135,7 @@
         int c;
         c = (context_turn[inst] + k) % 8;
         if (wanted >= 0 && c != wanted) continue;
-        if (context_load[inst][c] > 1 || command_unsent[inst][c] > 0) continue;
-        if (edge_count < command_edge[inst][c] + QP_GUARD) continue;
+        if (context_load[inst][c] > 1 || !qp_free(inst, c)) continue;
         if (best < 0 || context_load[inst][c] < context_load[inst][best]) best = c;
       end
       return best;
@@ -1180,6 +1185,12 @@
         qp_writing[inst]--;
         return;
       end
+      queue_command(inst, bank, slot, record, ctx, 0, tag);
+      qp_writing[inst]--;
+    endtask
+
+    // a command booked as the record's candidate and queued, with its QP already written
+    static task automatic queue_command(int inst, int bank, int slot, int record, int ctx, longint not_before, output int tag);
       tag = take_tag(inst);
       if (tag < 0) fail("no free tag");
       candidates[inst][tag].valid = 1;
@@ -1190,8 +1201,8 @@
       live[inst]++;
       context_load[inst][ctx]++;
       command_unsent[inst][ctx]++;
-      push_word(command_word(inst, bank, slot, ctx, int'(word_of(record, REC_MODE)), int'(word_of(record, REC_SPLIT)), tag));
-      qp_writing[inst]--;
+      push_word(command_word(inst, bank, slot, ctx, int'(word_of(record, REC_MODE)), int'(word_of(record, REC_SPLIT)), tag),
+                not_before);
     endtask
 
     // source and reference words of the used slots, then the seal
@@ -1443,6 +1454,161 @@
       illegal_word(inst, command_word(inst, bank, 0, 0, 20, 0, 205), ERR_PENDING);
       illegal_word(inst, command_word(inst, 1 - bank, 0, 0, 20, 0, 206), ERR_PENDING);
       illegal_word(inst, command_word(inst, bank, 0, 0, 99, 1, 207), ERR_PENDING);
+    endtask
+
+    // QP writes against command handshakes
+
+    static function automatic bit results_differ(int a, int b);
+      for (int k = REC_LEVEL; k < REC_SSD + 4; k++) begin
+        if (word_of(a, k) != word_of(b, k)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // A command for ctx whose handshake at its own instance falls offset cycles after the edge at which
+    // the slave accepts a write of the context's QP, with the words of ahead sent back to back just
+    // before it. Both edges are observed, not assumed, and the candidate is checked at the old QP when
+    // the handshake comes at or before the write's edge and at the new QP when it comes later.
+    static task automatic qp_race(int inst, int bank, int slot, int ctx, int old_record, int new_record, int offset,
+                                  logic [95:0] ahead [$], output int seen);
+      longint start;
+      longint push_edge;
+      longint handshake;
+      int lead;
+      int tag;
+      int resp;
+      while (context_load[inst][ctx] > 1 || !qp_free(inst, ctx)) clk_drive();
+
+      // The old QP's write starts after a clk edge between aclk edges, which tells us how many
+      // cycles the slave takes to accept a write started from that phase.
+      clk_drive();
+      while (aclk) clk_drive();
+      start = edge_count;
+      write_check(inst, ADDR_QP + 12'(4 * ctx), qp_value(qp_of(old_record)));
+      lead = int'(write_accept_clk_edge[inst] - start);
+
+      // new QP from the same phase, the command planned around its acceptance
+      clk_drive();
+      while (aclk) clk_drive();
+      push_edge = edge_count + 24;
+      handshake = push_edge + lead + offset - 2 * inst;
+      foreach (ahead[k]) begin
+        push_word(ahead[k], handshake - ahead.size() + k - 1);
+      end
+      queue_command(inst, bank, slot, old_record, ctx, handshake - 1, tag);
+      fork
+        begin
+          while (edge_count < push_edge) clk_drive();
+          axi_write(inst, ADDR_QP + 12'(4 * ctx), qp_value(qp_of(new_record)), 4'hf, resp);
+        end
+        while (command_unsent[inst][ctx] > 0) clk_drive();
+      join
+      if (resp != int'(OKAY)) fail($sformatf("instance %0d: QP write of %0d answered %0d", inst, qp_of(new_record), resp));
+      if (inst > 0 && fout_ready_run < edge_count - command_edge[inst][ctx] + 16) begin
+        fail($sformatf("instance %0d: fout_ready fell around a timed command, so its arrival is unknown", inst));
+      end
+
+      seen = int'(command_edge[inst][ctx] + 2 * inst - write_accept_clk_edge[inst]);
+      if (candidates[inst][tag].next != 0) begin
+        fail($sformatf("instance %0d: tag %0d returned a beat before its QP was decided", inst, tag));
+      end
+      candidates[inst][tag].record = seen <= 0 ? old_record : new_record;
+    endtask
+
+    // Commands with their handshakes at the instance from first to last cycles after a QP write to
+    // their context, on both slots of bank, each behind ahead_each words taken from ahead
+    static task automatic qp_sweep(int inst, int bank, int first, int last, ref logic [95:0] ahead [$], input int ahead_each,
+                                   input string label);
+      batch_t batch;
+      int number;
+      int at_old;
+      int low;
+      int high;
+      bit covered [int];
+      number = last - first + 1;
+      for (int r = cu_first[0]; r < cu_first[0] + cu_size[0]; r++) begin
+        if (word_of(r, REC_MODE) != word_of(cu_first[0], REC_MODE)
+            || word_of(r, REC_SPLIT) != word_of(cu_first[0], REC_SPLIT)) begin
+          fail("qp set: the candidates of its first CU differ in mode or split");
+        end
+      end
+      batch = new(inst, bank);
+      batch.cu_record = '{cu_first[0], cu_first[0]};
+      batch.count = '{(number + 1) / 2, number / 2};
+      wait_bank(inst, bank);
+      load_bank(batch);
+      wait_feeder_idle();
+
+      at_old = 0;
+      low = 1000;
+      high = -1000;
+      for (int k = 0; k < number; k++) begin
+        logic [95:0] words [$];
+        int old_record;
+        int new_record;
+        int seen;
+        old_record = cu_first[0] + k % cu_size[0];
+        new_record = cu_first[0] + (k + 3) % cu_size[0];
+        if (!results_differ(old_record, new_record)) begin
+          fail($sformatf("qp set: records %0d and %0d give the same results", old_record, new_record));
+        end
+        for (int n = 0; n < ahead_each && ahead.size() > 0; n++) begin
+          words.push_back(ahead.pop_front());
+        end
+        qp_race(inst, bank, k % 2, k % 8, old_record, new_record, first + k, words, seen);
+        covered[seen] = 1;
+        if (seen <= 0) at_old++;
+        if (seen < low) low = seen;
+        if (seen > high) high = seen;
+      end
+      for (int offset = first; offset <= last; offset++) begin
+        if (!covered.exists(offset)) begin
+          fail($sformatf("instance %0d, %s: no command reached the instance %0d cycles after a QP write", inst, label, offset));
+        end
+      end
+      $display("instance %0d, %s: commands %0d to %0d cycles after the QP write, %0d of %0d at the old QP",
+               inst, label, low, high, at_old, number);
+    endtask
+
+    // reference words of the used slots, SRAM 1's first, then SRAM 2's and SRAM 0's
+    static task automatic grouped_references(batch_t batch, ref logic [95:0] words [$]);
+      for (int group = 1; group <= 3; group++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (batch.cu_record[s] < 0) continue;
+          for (int j = 0; j < 17; j++) begin
+            if (j % 3 == group % 3) words.push_back(reference_word(batch.inst, batch.bank, s, batch.cu_record[s], j));
+          end
+        end
+      end
+    endtask
+
+    // The QP sweep from 10 cycles before to 7 after the write, first with nothing queued ahead of each
+    // command, then with four words for the other bank sent back to back ahead of it
+    static task automatic qp_accept_cases(int inst);
+      batch_t load;
+      logic [95:0] ahead [$];
+      logic [95:0] none [$];
+      if (cu_size[0] < 8) fail("qp set needs eight candidates in its first CU");
+      qp_sweep(inst, 0, -10, 7, none, 0, "nothing ahead");
+
+      wait_bank(inst, 0);
+      load = new(inst, 0);
+      load.add(0, cu_first[0], 4);
+      load.add(1, cu_first[0] + 4, 4);
+      grouped_references(load, ahead);
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < 64; i++) begin
+          ahead.push_back(source_word(inst, 0, s, load.cu_record[s], i));
+        end
+      end
+      qp_sweep(inst, 1, -10, 7, ahead, 4, "four words for bank 0 ahead");
+
+      foreach (ahead[k]) begin
+        push_word(ahead[k]);
+      end
+      push_seal(load);
+      send_commands(load);
+      wait_done(inst);
     endtask
 
     // error clears
