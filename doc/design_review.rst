@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviews that had only the
 requirements and the plan, and that worked concrete cases through it. Each
 finding below showed a failing case, was fixed in the plan, and names the
 test or run that must show the fix works. A second reading of the plan added
-the findings DR-13 to DR-16, and a unit test of the feeder found DR-17. The last column gives the state as of the run
+the findings DR-13 to DR-16, and a unit test of the feeder found DR-17. DR-18
+and DR-19 were found in the frozen RTL and repaired after the freeze
+(``runs/rtl_repair.rst``). The last column gives the state as of the run
 named in it; "open" means the covering test is not yet written or not yet
 passing. "Passes" refers to ``signoff run signoff/ispr.toml --only
 lock,design,bench`` at commit 22b4b0c (LANES = 2), in which all twelve bench
@@ -24,11 +26,13 @@ runs passed, unless another run is named.
      - A local word that had to wait sat in the west stage and held the
        through bus, so one instance with ``res_ready`` low stopped all four.
      - high
-     - A local FIFO behind the west stage, the bank credit rule, a
-       pending-command register per context, and illegal words dropped with a
-       sticky error bit. The through path waits only on ``fout_ready``.
+     - Local words leave the west stage for a local register that never
+       waits (DR-19), the bank credit rule, a pending-command register per
+       context, and illegal words dropped with a sticky error bit. The
+       through path waits only on ``fout_ready``.
      - Bench runs ``stalls`` and ``illegal``, the pair bench run ``held``,
-       ``FIGURE feeder_cycles``, and the FIFO assertion in ``ispr_feeder``.
+       ``FIGURE feeder_cycles``, and the feeder unit bench's check that each
+       local word acts the cycle after the west stage.
        Passes (``feeder_cycles`` 2); the pair bench run ``hold`` passes in
        ``signoff run signoff/ispr_pair.toml --only lock,design,bench``.
    * - DR-02
@@ -67,8 +71,8 @@ runs passed, unless another run is named.
      - A QP sampled at piece 0 let a QP written for the next CU reach a
        running candidate.
      - medium
-     - The QP is copied into the pending command at acceptance and travels
-       with the candidate.
+     - The QP is taken at the command's ``fin_*`` handshake and travels
+       with the candidate (DR-18).
      - Bench run ``qp``. Passes.
    * - DR-07
      - Two CU slots per bank had no rule for one CU per bank, and reference
@@ -134,8 +138,9 @@ runs passed, unless another run is named.
      - A long result stall that starts during a boundary write-back kept the
        reference write port from the feeder, so the local FIFO filled.
      - high
-     - During a stall the write-back waits and the feeder owns the reference
-       write port; only the loop's own accesses freeze.
+     - During a stall the write-back waits and the feeder writes as always;
+       only the loop's own accesses freeze. Since DR-19 the two never
+       contend at all.
      - Bench run ``stalls`` (long stalls from each write-back cycle during a
        reference load). Passes.
    * - DR-15
@@ -173,8 +178,42 @@ runs passed, unless another run is named.
        a write-back is only made up in a cycle with no word for this
        instance.
      - high
-     - With three words waiting, the feeder's reference word wins the write
-       port from a write-back to the same SRAM (``fw_urgent``).
-     - Feeder unit test ``make -C tests/unit/control full-rate`` (20 seeds
-       of 40 CUs at 100% of the bus), passing since the fix; the bench's
-       workload run.
+     - First a rule that let the feeder win the write port with three words
+       waiting, which starved the write-back (DR-19). Now no local word
+       waits, because the write-back never takes the feeder's SRAM.
+     - Feeder unit bench (``make -C tests/unit/control``: bursts at 90% and
+       100% of the bus, at most two local words held at once); the bench's
+       workload and ``ref_burst`` runs. Pass.
+   * - DR-18
+     - A command took its context's QP when it reached the head of the local
+       FIFO, two or more cycles after its ``fin_*`` handshake, so a QP write
+       taken by the slave in the handshake cycle or just after changed it,
+       and an ``aresetn`` before it reached the head gave it QP 0. In a row
+       the next instance's handshake comes two cycles later again.
+     - high
+     - The west stage takes the QP of the word's context at the handshake,
+       and the command carries it to the scheduler (``cmd_qp``).
+     - Bench run ``qp_accept`` (handshake from 10 cycles before to 7 after
+       the write's edge, with and without words ahead) and the pair bench
+       run ``qp_accept`` (the same for ``u_ispr1`` and ``u_ispr0``, and a
+       write accepted 3 cycles after the pair's handshake). Both fail on the
+       RTL before the repair and pass after it, also at LANES = 4 (``make
+       bench-lanes4``).
+   * - DR-19
+     - Reference words for one SRAM sent back to back kept three words in
+       the local FIFO, so the feeder took that SRAM's write port from a
+       boundary write-back in every cycle, and the next piece replaced the
+       boundary before its last word was written. A load's 34 reference
+       words grouped by SRAM did it at two lanes, and wrong levels followed.
+     - high
+     - A boundary word goes to any reference SRAM that the feeder's word of
+       that cycle leaves free, at most two words of a boundary to an SRAM,
+       and a location register per context and word tells the fetch where it
+       is. Neither side waits, so the local FIFO became a one-word register.
+     - Bench run ``ref_burst`` (the 34 reference words back to back, grouped
+       by SRAM and in random orders, from every cycle of a piece time while
+       eight contexts run the other bank), at LANES = 2 and 4; the reference
+       unit benches check the SRAM choice every cycle. ``ref_burst`` fails
+       on the RTL before the repair (the ``ispr_recon`` assertion, or wrong
+       levels without assertions) at 2 of 32 phases in its vertical pass,
+       and passes after it.

@@ -11,6 +11,12 @@ connections, and an M9 grid with bumps. ``ispr_pair`` (*Elbeuf-ISPR pair*)
 is two of these instances built the way the chip will build four, and most
 figures below that concern the level above the block come from it.
 
+The delivered block has LANES = 2 and sustains one candidate per 128
+cycles, 7.8 million candidates a second at 1 GHz. A row of four therefore
+covers 2160p60 with eight candidates per CU twice (8K at 30 frames a
+second). 8K60 needs LANES = 4 or eight instances (*Elbeuf-ISPR
+specification*, Lanes and throughput).
+
 Placement and abutment
 ----------------------
 
@@ -120,7 +126,13 @@ over the registers of both clocks together.
 The chip tree should treat each clock pin of an instance as a sink with the
 block's mean register arrival already behind it. A chip register that
 exchanges data with a block port then sees its edge at the same time as the
-block's registers, which is what the port budgets above assume. The mean
+block's registers, which is what the port budgets above assume.
+
+Every SS and FF timing figure in these notes from here on (the clock
+arrivals, the bound between the clock pins, the hold margins and the arcs of
+the models) is an estimate on the macros' typical views. The kit gives the
+three SRAM macros only a typical view (0.7 V, 25 C), and the block and the
+pair time them at SS and FF from it with 10% of derate each way. The mean
 arrivals and their spread, from the pin to the register clock pins:
 
 .. list-table::
@@ -298,7 +310,13 @@ Bank ownership and the credit rule: a bank is sent to only after every
 candidate sealed earlier on it has returned its last result beat, and a
 context's command is sent only while at most one earlier candidate of that
 context is outstanding. Before each command it writes the context's QP over
-AXI and waits for the write response. Words that break a rule are dropped and
+AXI and waits for the write response. A command takes the QP in the cycle it
+is accepted on its own instance's ``fin_*``, and a command for the instance
+at position k reaches that instance 2k cycles after instance 0 accepted it.
+The source therefore starts the next write of that context's QP only after
+the command has reached its instance, 2k cycles after instance 0 accepted
+it, or a write that the slave takes sooner changes the QP of a command still
+on its way to instance 2 or 3. Words that break a rule are dropped and
 counted in the ``ERROR`` register of the instance, so a misfed instance never
 stops the other three.
 

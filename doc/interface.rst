@@ -131,9 +131,11 @@ next to its west pins. A word whose destination field equals ``inst_id`` is
 taken by the instance and is not forwarded. Every other word passes to an
 east stage next to the east pins and leaves on ``fout_*``. Both stages are
 two-entry skid buffers, so ``fin_ready`` and ``fout_valid`` come from flops
-(gated by the reset, see below). A passing word leaves ``fout_valid`` exactly
-two cycles after it was accepted on ``fin_*`` when ``fout_ready`` is high,
-whatever the instance does with its own words.
+(gated by the reset, see below). A passing word accepted on ``fin_*`` at one
+``clk`` edge is transferred on ``fout_*`` at the second edge after it, when
+``fout_ready`` is high and no earlier word waits in the instance's stages,
+whatever the instance does with its own words. Words that waited in the
+stages during a ``fout_ready`` stall leave one a cycle, in order.
 
 Feeder word
 ~~~~~~~~~~~
@@ -215,7 +217,9 @@ Command (kind 2). One candidate: a CU slot with one mode and one split.
      - returned with every result beat of the candidate
 
 The payload of a command is ignored. The context's QP is taken from its AXI
-register in the cycle the command is accepted, and the candidate keeps it.
+register in the cycle the command is accepted on this instance's ``fin_*``,
+and the candidate keeps it, whatever is written to the register or whatever
+``aresetn`` does after that cycle.
 
 Seal (kind 3). Closes a bank and passes it to the engine. The slot field is
 ignored.
@@ -244,7 +248,7 @@ Each bank holds up to two CUs (its two slots) with their source words and
 reference lines, and is either feeder-owned or engine-owned. After reset both
 banks are feeder-owned. A bank is loaded in this order:
 
-1. source and reference words of its slots, in any order;
+1. source and reference words of its slots, each once, in any order;
 2. one seal, which makes the bank engine-owned;
 3. exactly as many commands for each slot as the seal counted.
 
@@ -285,26 +289,23 @@ is set, and the bus goes on. Nothing is ever held on the through path.
      - ``unsealed`` (bit 2)
    * - reference index above 16, or mode above 66
      - ``field`` (bit 3)
-   * - any local word that finds the local FIFO full
-     - ``overflow`` (bit 4)
 
-When a command breaks more than one rule, the first row of the table that
+When a word breaks more than one rule, the first row of the table that
 applies gives its error bit. A seal that promises more candidates than are
 sent leaves its bank engine-owned until reset, because no count can tell a
 late command from a missing one. The status register shows it.
 
-Local FIFO
-~~~~~~~~~~
+Local words
+~~~~~~~~~~~
 
-Words for this instance enter a four-entry local FIFO behind the west stage.
-The FIFO drains one word a cycle into the source and reference SRAMs and the
-scheduler. A reference word waits at the head of the FIFO while a boundary
-write-back holds the reference write port, which takes at most 2 of 16
-cycles at four lanes. Once three words wait, the reference word wins the
-write port from a write-back to the same SRAM, and the write-back waits a
-cycle, so the FIFO does not fill under legal traffic at the full bus rate. While the result bus is stalled, the write-back waits instead
-and the reference write port belongs to the feeder, so a long stall does not
-block a reference load for the other bank.
+A word for this instance goes from the west stage into a one-word local
+register and acts from there in the next cycle. A source word is written into
+its bank's source SRAM, a reference word into its reference SRAM, and a
+command or a seal goes to the scheduler. No local word ever waits, because a
+boundary write-back of the loop never takes the write port that a reference
+word needs (it writes into one of the other reference SRAMs). A load at the
+full bus rate, in any order, therefore takes exactly one cycle a word, also
+during a result stall.
 
 Result bus
 ----------
@@ -367,7 +368,7 @@ layout is the same and beats come every second cycle.
 ``res_ready`` low holds the current beat. One cycle later a registered stall
 freezes the whole loop (every stage, SRAM port and the issue of new pieces);
 the result stage's two-entry buffer takes the beat that was already on its
-way. The feeder side, the local FIFO and the through path keep running.
+way. The feeder side, the local register and the through path keep running.
 
 AXI4-Lite registers
 -------------------
@@ -396,18 +397,21 @@ Addresses are byte addresses, and bits 1:0 are ignored.
      - 0
      - 7:0 pending-command bit of each context, 15:8 running bit of each
        context, 17:16 engine-owned bit of each bank, 18 loop stalled by
-       ``res_ready``, 31:19 zero
+       ``res_ready``, 31:19 zero. The running bit clears in the cycle the
+       candidate's last piece is issued, before that piece's 16 beats, and the
+       pending candidate becomes running in the same cycle. Bit 18 is set only
+       while a result beat is held by ``res_ready`` low
    * - 0x044
      - ``ERROR``
      - read, write 1 to clear
      - 0
-     - 4:0 sticky error bits (``owned``, ``pending``, ``unsealed``, ``field``,
-       ``overflow``), 31:5 zero
+     - 3:0 sticky error bits (``owned``, ``pending``, ``unsealed``, ``field``),
+       31:4 zero
    * - 0x048
      - ``ID``
      - read
      - 
-     - 1:0 ``inst_id``, 7:4 LANES, 31:8 zero
+     - 1:0 ``inst_id``, 3:2 zero, 7:4 LANES, 31:8 zero
 
 A QP write takes effect when byte strobe 0 is set. The range check reads the
 whole 32-bit write data as a two's complement number, whatever the strobes, so
@@ -440,13 +444,14 @@ Where requests meet
    * - two AXI writes to one register
      - the slave takes one write at a time, in the order of acceptance; the
        later one stands
-   * - AXI write of ``QP[c]`` and a command for context c accepted in the same
-       ``clk`` cycle that ends at the ``aclk`` edge of the write
+   * - AXI write of ``QP[c]`` and a command for context c accepted on this
+       instance's ``fin_*`` in the ``clk`` cycle that ends at the ``aclk`` edge
+       of the write
      - the command takes the old QP; the host must have the write's response
        before it sends the command, so the order is not left to chance
-   * - feeder reference word and boundary write-back on one reference SRAM
-     - the write-back wins and the word waits in the local FIFO; during a
-       result stall the feeder word wins and the write-back waits
+   * - feeder reference word and boundary write-back
+     - never meet: the write-back writes into a reference SRAM that the
+       feeder word of that cycle leaves free
    * - feeder word and loop read on one source SRAM
      - cannot meet: a bank is either feeder-owned or engine-owned
    * - error event and clear of the same bit in one ``clk`` cycle
@@ -457,7 +462,7 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain: feeder stages, local FIFO, bank ownership,
+``rst_n`` resets the ``clk`` domain: feeder stages, local register, bank ownership,
 pending and running contexts, the loop, the result stage, status and error
 bits. Each reset is asserted asynchronously and released two edges of its
 own clock after the pin rises. Every handshake output (``fin_ready``,
@@ -469,7 +474,8 @@ feeder stages when ``rst_n`` asserts are dropped; ``rst_n`` is common to the
 row and to the feeder source.
 
 ``aresetn`` alone resets the AXI slave and the QP registers; the ``clk`` domain
-goes on, and candidates already accepted keep the QP they carry. ``rst_n``
+goes on, and every command accepted on ``fin_*`` before it keeps the QP it was
+accepted with. ``rst_n``
 alone leaves the QP registers and the AXI slave as they are; a read of
 ``STATUS`` or ``ERROR`` during ``rst_n`` returns zero.
 
@@ -478,4 +484,4 @@ that clock running: ``rst_n`` for 4 ns and ``aresetn`` for 8 ns. The first
 transfer may start in the first cycle after the reset is released.
 
 In ``test_mode`` the reset pins drive the resets directly, bypassing the
-synchronizers.
+synchronizers, so each domain leaves reset as its pin rises.

@@ -42,9 +42,13 @@ piece time of 64 / LANES cycles.
      - 256 cycles
 
 2160p60 with eight candidates per 16x16 CU needs 3840 x 2160 x 60 / 256 x 8
-= 15.55 million candidates a second, or 64.3 cycles per candidate at 1 GHz,
-and four instances share 8K60. The sustained cycles per candidate times LANES
-must therefore stay at or below 257.
+= 15.55 million candidates a second, or 64.3 cycles per candidate at 1 GHz.
+At LANES = 4 one instance sustains that, and a row of four shares 8K60. The
+sustained cycles per candidate times LANES must stay at or below 257, which
+scales this goal to the lane count. The delivered block has LANES = 2 and
+sustains one candidate per 128 cycles, 7.8 million a second at 1 GHz, so a
+row of four covers 2160p60 twice (8K at 30 frames a second), and 8K60 needs
+LANES = 4 or eight instances.
 
 Eight contexts and a loop shorter than eight piece times mean that a
 context's next piece is ready when its turn comes, so at full load the loop
@@ -61,9 +65,9 @@ Units
      - job
    * - feeder port
      - ``ispr_feeder``
-     - west and east skid stages, address decode, local FIFO, legality checks
-       of source, reference and seal words, SRAM writes, commands and seals
-       to the scheduler
+     - west and east skid stages, address decode, QP sampling at the
+       handshake, local register, legality checks of source, reference and
+       seal words, SRAM writes, commands and seals to the scheduler
    * - AXI4-Lite slave
      - ``ispr_axi``
      - QP registers (``aclk``), status and sticky error bits (``clk``), clear
@@ -73,7 +77,7 @@ Units
      - bank ownership, pending and running contexts, issue, loop bound check
    * - reference store
      - ``ispr_ref``
-     - reference SRAM reads and writes, write-port arbitration, piece fetch
+     - reference SRAM reads and writes, boundary word placement, piece fetch
    * - intra predictor
      - ``ispr_pred``
      - reference substitution, planar, DC, angular with the 4-tap fC filter, PDPC
@@ -140,7 +144,7 @@ each engine asserts that it holds one piece at a time.
 
 Register groups of each loop unit sit behind one ``ispr_clock_gate`` driven
 by the inverse of ``stall``, so the result stall freezes the loop without a
-hold multiplexer on every flop. Feeder-side state (the local FIFO, bank
+hold multiplexer on every flop. Feeder-side state (the local register, bank
 ownership, pending commands, the reference write port of the feeder) is
 never behind that gate.
 
@@ -151,19 +155,22 @@ Every unit below has ``clk``, the synchronized ``rst_n`` of its domain
 (active low, used as a synchronous reset), ``scan_en`` for its clock gates,
 and, in the loop, ``stall``.
 
-``ispr_feeder``: ``inst_id``, ``fin_*``, ``fout_*``; source SRAM write
-(``src_wr_en``, ``src_wr_bank``, ``src_wr_addr[6:0]`` = CU slot x 64 + word
-index, ``src_wr_data[63:0]``); reference write request (``fw_valid``,
-``fw_word[7:0]``, ``fw_data[63:0]``, ``fw_ready`` from ``ispr_ref``); command
-(``cmd_valid``, ``cmd_bank``, ``cmd_slot``, ``cmd_ctx``, ``cmd_mode``,
-``cmd_split``, ``cmd_tag``) and seal (``seal_valid``, ``seal_bank``,
-``seal_count0``, ``seal_count1``, ``seal_avail0``, ``seal_avail1``) to the
-scheduler, each a one-cycle pulse; ``bank_engine[1:0]`` from the scheduler;
-error pulses ``err_owned``, ``err_field``, ``err_overflow``. The reference
-word of CU slot s of bank b, index j, is word ``(2b + s) x 18 + j``.
+``ispr_feeder``: ``inst_id``, ``fin_*``, ``fout_*``; ``qp[7:0]`` of every
+context from ``ispr_axi``; source SRAM write (``src_wr_en``, ``src_wr_bank``,
+``src_wr_addr[6:0]`` = CU slot x 64 + word index, ``src_wr_data[63:0]``);
+reference write (``fw_valid``, ``fw_word[7:0]``, ``fw_data[63:0]``), always
+taken by ``ispr_ref``; command (``cmd_valid``, ``cmd_bank``,
+``cmd_slot``, ``cmd_ctx``, ``cmd_mode``, ``cmd_split``, ``cmd_tag``,
+``cmd_qp``) and seal (``seal_valid``, ``seal_bank``, ``seal_count0``,
+``seal_count1``, ``seal_avail0``, ``seal_avail1``) to the scheduler, each a
+one-cycle pulse; ``bank_engine[1:0]`` from the scheduler; error pulses
+``err_owned``, ``err_field``. The west stage carries the QP of each word's
+context field, sampled at the ``fin_*`` handshake, and a command leaves with
+it on ``cmd_qp``. The reference word of CU slot s of bank b, index j, is word
+``(2b + s) x 18 + j``.
 
-``ispr_sched``: command and seal inputs as above; ``qp[7:0]`` of every
-context from ``ispr_axi`` (QpY, read as a level); issue output
+``ispr_sched``: command and seal inputs as above, the command with its QpY
+on ``cmd_qp``; issue output
 (``issue_valid``, ``issue_ctl``, ``issue_avail[4:0]``); ``wb_done``,
 ``wb_ctx`` from ``ispr_recon`` (a piece's boundary is written);
 ``src_done``, ``src_bank`` from ``ispr_resid`` (a candidate has read its last
@@ -173,8 +180,9 @@ every piece time while ``stall`` is low; a slot goes to the next context in
 round-robin order that runs a candidate and has no piece in flight, else it
 is a bubble. The ``issue_ctl.qp`` field carries Qp'Y = QpY + 12 (0 to 75).
 
-``ispr_ref``: issue input; feeder write request; write-back request
-(``wb_valid``, ``wb_word[7:0]``, ``wb_data[63:0]``, ``wb_ready``); three
+``ispr_ref``: issue input; feeder write; write-back request (``wb_valid``,
+``wb_word[7:0]`` = 72 + 6 x context + k for boundary word k,
+``wb_data[63:0]``, ``wb_ready``); three
 reference SRAM wrappers; the piece's reference to the predictor as a one-cycle
 ``ref_valid`` with ``ref_ctl``, ``ref_avail[4:0]``, ``ref_line`` (65 samples:
 corner, above and above-right x = 0 to 31, left and below-left y = 0 to 31)
@@ -182,8 +190,10 @@ and ``ref_boundary`` (16 samples, the context's boundary). A fetch reads only
 the words the piece needs (all 17 line words for piece 0; for a later piece
 the left half of the line, words 9 to 16, with a horizontal split, or the
 upper half, words 0 to 8, with a vertical split, plus the four boundary
-words), so it reads at most 6 words from any SRAM. Write-back wins the write
-port unless ``stall`` is high, when the feeder wins.
+words), so it reads at most 6 words from any SRAM. A feeder word is written
+in its own cycle, always. A write-back word is taken in every cycle where
+``stall`` is low and goes to an SRAM that the feeder word leaves free (see
+Memories).
 
 ``ispr_pred``: reference bundle in; raster beats out (``pred_valid``,
 ``pred_ctl``, ``pred_beat``, ``pred_sample[LANES]``).
@@ -221,7 +231,8 @@ Memories
    * - ``u_ref0``, ``u_ref1``, ``u_ref2``
      - ``fakeregfile_64x64``, two-port, bit mask
      - 8.36 x 28.0 um
-     - reference lines and boundaries, word w in SRAM w mod 3 at address w / 3
+     - reference lines (word w in SRAM w mod 3 at address w / 3) and
+       boundaries
    * - ``u_src0``, ``u_src1``
      - ``fakeram7_128x64``, single-port
      - 16.72 x 21.6 um
@@ -236,10 +247,20 @@ Memories
      - source delay, eight pieces deep, address ``{seq, word}``
 
 Reference words 0 to 71 hold the four CU slots' lines (slot index 2b + s,
-18 words each, word 17 unused). Words 72 to 119 hold the eight contexts'
-boundaries, 6 words each from ``72 + 6c``, of which the first four are used:
-the 16 samples of the last row (horizontal split) or last column (vertical
-split) of the context's latest piece. Words 120 to 191 are unused.
+18 words each, word 17 unused), at addresses 0 to 23 of the three SRAMs. A
+context's boundary is four words, the 16 samples of the last row
+(horizontal split) or last column (vertical split) of its latest piece.
+Boundary word k of context c is written at address 24 + 4c + k of any one
+of the three SRAMs, and a 2-bit location register per context and word
+records which. The write-back takes the first SRAM, counting from k mod 3
+(word 3 from SRAM 0), that the feeder's reference word of the same cycle
+does not use and that does not already hold two words of this boundary.
+Such an SRAM always exists, because the feeder uses at most one and at most
+one holds two of the first three words. A later fetch then reads at most
+two boundary words from each SRAM, in the two steps the line leaves free,
+and neither the feeder nor the write-back ever waits for the other. For
+example, with the feeder writing SRAM 0 in every cycle, context 5's words
+0 to 3 go to SRAMs 1, 1, 2 and 2. Addresses 56 to 63 are unused.
 
 Every wrapper registers nothing: read data appears one cycle after the read
 enable and holds until the next read. A macro's read and write of one word

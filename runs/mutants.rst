@@ -373,3 +373,61 @@ Neither 98 nor 101 is caught by the block's twelve runs either: copies of the
 RTL with the two changes made by hand (``build/scratch/hand``) pass every run,
 so the earlier note that the block's bench catches them was wrong. Copied
 the same way, 91 fails eight of the twelve.
+
+After the RTL repairs
+---------------------
+
+The repairs of ``runs/rtl_repair.rst`` changed the RTL, so the sign-off
+command drew new mutants. On commit b4e578e with the new bench runs
+(``make mutants``, block) the check passes: 28 of 31 of the whole RTL and
+18 of 21 in control logic caught, one of each proved equivalent by the
+tool, and four survivors, each read against the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - verdict
+   * - 4
+     - ``rtl/ispr_ref.sv``, read data bit 56 of SRAM 1 stuck at 1 where
+       boundary word 2 is taken from SRAM 1
+     - equivalent
+   * - 22
+     - the predictor's clock gate inverted (as before)
+     - stays, see above
+   * - 93
+     - ``rtl/ispr_recon.sv:331``, the row test of ``word_complete`` stuck at
+       1, so a horizontal piece completes a word every fourth sample
+     - equivalent at LANES = 2 at the ports
+   * - 110
+     - ``rtl/ispr_result.sv:40``, ``head_load`` taken in every open cycle
+     - equivalent
+
+**4.** Boundary word 2 prefers SRAM 2 and goes to SRAM 0 when the feeder
+writes SRAM 2, unless SRAM 0 already holds two words of the boundary. Words 0
+and 1 can't both be in SRAM 0 (word 0 goes to SRAM 0 or 1, word 1 to SRAM 1
+or 2), so word 2 is never placed in SRAM 1, and the capture of word 2 from
+SRAM 1 never happens. The same holds for word 0 from SRAM 2 and word 1 from
+SRAM 0. The fetch's capture is written for any word from any SRAM, so these
+three paths are in the netlist but never used.
+
+**93.** A horizontal piece then completes sixteen words instead of four, at
+beats 1, 3, ..., 31 at two lanes. Every group of four is written back at
+once, since the write-back never waits, so the last group, which holds the
+real boundary, is written last, at the normal time. The earlier groups
+write stale samples and raise ``wb_done`` three times early, the first
+about 130 cycles after the issue. The context's next piece can only be
+issued at a slot, and slots come every piece time from the slot of this
+piece, so the first one after the early ``wb_done`` is 160 cycles after the
+issue, after the last group (about 154). The fetch then reads the right
+boundary, and nothing at the ports changes. At four lanes the margin is
+smaller, and the mutant check runs the bench at two lanes only.
+
+**110.** The head entry of the result stage is loaded in every cycle in
+which it is open, also with no beat to take. ``head_valid`` is unchanged,
+so only ``res_data`` changes while ``res_valid`` is low, where the interface
+leaves it open.
+
+None of the three was proved equivalent by a tool; the verdicts rest on the
+reasoning above. The check's own bar (85% of 30 and 70% of 20) is met.

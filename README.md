@@ -22,6 +22,18 @@ chain of the rebuild with the tree stage's split by extent (commit
 
 ## State
 
+**The RTL was repaired after the freeze** (commits ddf8507 and 58e4c85,
+`runs/rtl_repair.rst`): a command now takes its context's QP at its own
+`fin_*` handshake, and a boundary write-back goes to a reference SRAM that
+the feeder's word of that cycle leaves free, so neither waits for the
+other. The bench runs `qp_accept` and `ref_burst` (and the pair's
+`qp_accept`) fail on the RTL before the repair and pass after it, at
+LANES = 2 and, through `make bench-lanes4`, at LANES = 4. Every layout
+figure in this README and in *Integration notes* below comes from the
+RTL before the repair (the development chain at commit 50cdcb0) until the
+block and the pair, rebuilt from synthesis on the repaired RTL, are
+signed off; that rebuild is running.
+
 **Release 1.0** is commit 3906746, the latest release (see Release). Its
 block is signed off on the 143.586 um outline, and its pair is not
 signed off, open only on its `tool:` slack row.
@@ -201,13 +213,14 @@ from 55.6 ps), the grid's rail ends at the macro cut-outs, and the pair's
 
 The RTL was frozen at commit 8666eb0, after the block and the pair had been
 through routing and whole `signoff run`s. A later change of the RTL or of
-what synthesis makes of it needs a reason from a report. The rebuild makes
-two, each named with its report:
+what synthesis makes of it needs a reason from a report:
 
 | change | reason | report |
 |---|---|---|
 | the transpose banks of `ispr_dst_transpose` are packed arrays (same storage, same order) | synthesis mapped them through a two-word memory whose flops lost their entry names, so the rtl check could not prove what they feed | `runs/rebuild.rst`, Transpose banks; rtl check 6 of 6 |
 | synthesis gives every constant pin its own tie cell (no `hilomap -singleton`) | one tie cell drove `s_axi_bresp[0]` and `s_axi_rresp[0]`, which the pair's lvs read as shorted ports, and hundreds of pins across the die (the 1.371 ns slew) | `runs/rebuild.rst`, Port drivers; first whole runs, `runs/signoff_first.rst` |
+| a command's QP is taken at its `fin_*` handshake and carried to the scheduler (`ispr_feeder`, `ispr_sched`) | a command took a QP written after its acceptance, wrong from its first beat (DR-18) | `runs/rtl_repair.rst`; bench runs `qp_accept` of the block and the pair |
+| a boundary word goes to a reference SRAM that the feeder leaves free, and a local word never waits (`ispr_ref`, `ispr_feeder`) | reference words of one SRAM sent back to back starved a write-back, and a later piece predicted from a wrong boundary (DR-19) | `runs/rtl_repair.rst`; bench run `ref_burst` at LANES = 2 and 4 |
 
 ## Layout of the repository
 
