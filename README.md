@@ -106,7 +106,7 @@ the new outline where it differs or adds a target.
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
 | bit-exact with the C model | every bench run passes on the RTL, and on the synthesized and final netlists | release, bench and gatesim (24 of 24) | met |
-| sustained cycles per candidate x lanes at most 257 | 128 x 2 = 256 | release, `bench_candidate_cycles`, `bench_lanes` | met |
+| sustained cycles per candidate x lanes at most 257 (2160p60 per instance at LANES = 4) | 128 x 2 = 256: at the delivered LANES = 2 one candidate per 128 cycles, 7.8 million a second, so a row of four covers 2160p60 twice (8K at 30 frames a second), and 8K60 needs LANES = 4 or eight instances | release, `bench_candidate_cycles`, `bench_lanes` | met |
 | feeder crossing at most 2 cycles | 2 | release, `bench_feeder_cycles` | met |
 | about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000; 103,174 placed cells after the clock tree and repair | release, `synth_cells`, `placed_cells`; `runs/lanes.rst` | measured at LANES = 2; the estimate is not met |
 | 1.0 GHz at SS, func | setup WNS +12.7 ps (first pass -12.6 ps) | release, slack | met |
