@@ -243,6 +243,49 @@ if {[drv_count]} {
   summary "after slew repair"
 }
 
+# split trees of thin wire
+# The estimates read a long tree of thin wire under its limit where the
+# extraction has it well over (a BUFx24 driving 87 pins spread over 10 x 30 um
+# gave 327 ps at the far pins, from 21 ps at its output). A net of eight
+# loads or more that the extraction still reads over its limit is split by
+# position: each half of its loads, along the longer side of their spread,
+# gets a buffer of its own at the centre of that half.
+set split_buffer BUFx12f_ASAP7_75t_L
+set split_nets {}
+set split_count 0
+foreach name [slew_violators] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq "" || [get_full_name $net] in $split_nets} continue
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < 8} continue
+  lappend split_nets [get_full_name $net]
+}
+foreach net_name $split_nets {
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  set points {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend points [list [get_full_name $pin] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -real -index [expr {$wide ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    set buffer eco_split_$split_count
+    insert_buffer -buffer_cell $split_buffer -load_pins [get_pins [lmap point $group {string map {[ \\[ ] \\]} [lindex $point 0]}]] \
+      -location [list $x $y] -buffer_name $buffer -net_name $buffer
+    incr split_count
+  }
+}
+if {$split_count} {
+  utl::info FLW 116 "[llength $split_nets] nets split by position with $split_count buffers: $split_nets"
+  summary "after the splits"
+}
+
 # buffering for setup
 if {[worst max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
