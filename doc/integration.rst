@@ -9,7 +9,10 @@ adds the feeder source at the west end, one result consumer and one AXI
 master for each instance, the clock and reset distribution, the scan
 connections, and an M9 grid with bumps. ``ispr_pair`` (*Elbeuf-ISPR pair*)
 is two of these instances built the way the chip will build four, and most
-figures below that concern the level above the block come from it.
+figures below that concern the level above the block come from it. The
+layout figures in these notes are those of the block and the pair built
+from the RTL before its two repairs of ``runs/rtl_repair.rst``, since the
+repaired block has not yet been laid out to the end.
 
 The delivered block has LANES = 2 and sustains one candidate per 128
 cycles, 7.8 million candidates a second at 1 GHz. A row of four therefore

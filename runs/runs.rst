@@ -324,6 +324,24 @@ placement, global-route or extracted parasitics as the stage has them.
      -
      - rail ends without a via: 0.83 um at most (8.7 to 19.2 um on the released grid)
      - outline.rst
+   * - repaired RTL (commits ddf8507, 58e4c85), development chain from synthesis on the 143.424 um outline (stages to the route at commit 58e4c85)
+     - shift ECO; stopped by its slew gate
+     - +4.8 / 0 (global route)
+     - +528.5
+     - shift -21.0 before the ECO
+     - none
+     - detailed route 0 violations after 8 iterations (25 min 53 s, 16.6 GB)
+     - 97,895 synthesized cells; 55.32% at the floorplan; 18 slew violations on one net of 87 pins after the slew repair (327 ps at FF)
+     - rtl_repair.rst
+   * - the same chain, ECO stage with nets over their slew limit split (commit ddd5b75)
+     - functional ECO's routing; stopped by its timing gate
+     - +3.2 before the routing, -2.2 / -3.2 after it (extracted)
+     - +531.8 after its routing
+     - +5.0 (func) / +3.2 (shift) after the routing
+     - none
+     - the router's checker: 836 markers, 616 after its second round
+     - clk at SS after the latency ECO 349.5 ps, skew 76.9 ps; the worst path crosses a BUFx24 driving 83 pins with 122.8 ps of wire delay
+     - rtl_repair.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

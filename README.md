@@ -28,11 +28,24 @@ chain of the rebuild with the tree stage's split by extent (commit
 the feeder's word of that cycle leaves free, so neither waits for the
 other. The bench runs `qp_accept` and `ref_burst` (and the pair's
 `qp_accept`) fail on the RTL before the repair and pass after it, at
-LANES = 2 and, through `make bench-lanes4`, at LANES = 4. Every layout
-figure in this README and in *Integration notes* below comes from the
-RTL before the repair (the development chain at commit 50cdcb0) until the
-block and the pair, rebuilt from synthesis on the repaired RTL, are
-signed off; that rebuild is running.
+LANES = 2 and, through `make bench-lanes4`, at LANES = 4.
+
+**The layout of the repaired RTL is not signed off.** A development chain
+(a clone beside this checkout: the stages up to the ECO at commit 58e4c85,
+whose inputs have not changed since, and the ECO stage at commit ddd5b75)
+rebuilt the block from synthesis on the
+143.424 um outline: 97,895 synthesized cells, 55.32% at the floorplan,
+setup +4.8 ps and hold +8.0 ps at global route, detailed route clean in
+25 min. The shift ECO first stopped on one net that the extraction reads
+at 327 ps of slew (a BUFx24 driving 87 pins through thin wire), and now
+splits such nets (commit ddd5b75). The chain then stopped at the gate
+after the functional ECO's routing: setup -2.2 ps at SS (+3.2 ps before
+that routing), on a path through a second such tree, a BUFx24 behind the
+inverse transform's `negate` register driving 83 pins with 122.8 ps of
+wire delay to the far one (`runs/rtl_repair.rst`). Until a rebuild is
+signed off, every layout figure in this README and in *Integration notes*
+comes from the RTL before the repair (the development chain at commit
+50cdcb0), and the sign-off runs in `runs/signoff.csv` are that chain's.
 
 **Release 1.0** is commit 3906746, the latest release (see Release). Its
 block is signed off on the 143.586 um outline, and its pair is not
@@ -101,7 +114,12 @@ block's whole sign-off runs 3 and 4 of the routed block of commit 294439b
 30,938 um2; release 1.0's outline was 143.586 x 215.46 um, and from
 release 1.1 it is 143.424 x 215.46 um. The RTL is frozen (see RTL freeze
 below). The first table gives release 1.0; the second gives the rebuild on
-the new outline where it differs or adds a target.
+the new outline where it differs or adds a target. Every SS and FF timing
+figure in both (setup, hold, the clock trees, the bound between the clock
+pins, the models' port timing) is an estimate on the macros' typical views:
+the kit gives the three SRAM macros only a typical view (0.7 V, 25 C), and
+the block and the pair time them at SS and FF from it with 10% of derate
+each way. Their state cells say "met (estimate)".
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
@@ -109,18 +127,18 @@ the new outline where it differs or adds a target.
 | sustained cycles per candidate x lanes at most 257 (2160p60 per instance at LANES = 4) | 128 x 2 = 256: at the delivered LANES = 2 one candidate per 128 cycles, 7.8 million a second, so a row of four covers 2160p60 twice (8K at 30 frames a second), and 8K60 needs LANES = 4 or eight instances | release, `bench_candidate_cycles`, `bench_lanes` | met |
 | feeder crossing at most 2 cycles | 2 | release, `bench_feeder_cycles` | met |
 | about 50,000 cells (estimate), lanes 2 to 4 by trial synthesis | 97,400 synthesized cells at LANES = 2, the smallest lane count allowed: about twice the estimate, under the limit file's 100,000; 103,174 placed cells after the clock tree and repair | release, `synth_cells`, `placed_cells`; `runs/lanes.rst` | measured at LANES = 2; the estimate is not met |
-| 1.0 GHz at SS, func | setup WNS +12.7 ps (first pass -12.6 ps) | release, slack | met |
-| hold at every corner | +2.7 ps at FF in both modes; paths between `clk` and `aclk` kept at 12 ps or more (26 and 14 threshold-voltage swaps in the final stage); removal holds (first pass -15.2 ps and removal -71.2 ps) | release, slack; `runs/eco.rst` | met |
+| 1.0 GHz at SS, func | setup WNS +12.7 ps (first pass -12.6 ps) | release, slack | met (estimate) |
+| hold at every corner | +2.7 ps at FF in both modes; paths between `clk` and `aclk` kept at 12 ps or more (26 and 14 threshold-voltage swaps in the final stage); removal holds (first pass -15.2 ps and removal -71.2 ps) | release, slack; `runs/eco.rst` | met (estimate) |
 | scan shift 200 MHz, eight chains, no chain mixing clocks | 8 chains (87 aclk flops, 7 x 2,211 clk flops) shift a pattern through the final netlist; the broken netlist fails on its chain | release, `make scan_shift scan_shift_bad scan_chains_bad` | met |
-| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 291.6 to 347.3 ps, skew 55.6 ps; at FF 201.9 to 245.5 ps, skew 43.7 ps; aclk at SS 320.0 to 333.5 ps, at FF 213.7 to 222.7 ps (the tree with its non-default rule, tree of commit 919f7fe: 367.4 ps, skew 94.3 ps). 2.7 ps of margin, on the transpose banks | release, `make clock_check`; `runs/eco.rst` | met |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 291.6 to 347.3 ps, skew 55.6 ps; at FF 201.9 to 245.5 ps, skew 43.7 ps; aclk at SS 320.0 to 333.5 ps, at FF 213.7 to 222.7 ps (the tree with its non-default rule, tree of commit 919f7fe: 367.4 ps, skew 94.3 ps). 2.7 ps of margin, on the transpose banks | release, `make clock_check`; `runs/eco.rst` | met (estimate) |
 | slew limits (Liberty 320 ps), clock pins at TT at most 60 ps (sign-off, ASAP7) | no data pin over its limit (worst 309.5 ps at SS, a scan enable pin of the transpose banks); register clock pins at TT 49.2 ps at most | release, electrical and clocks | met |
 | routing on M1 to M7, clean | routing check 0 violations, 0 shorts; DRC deck 0 markers in its 66 sampled windows; lvs passes | release, routing, drc and lvs | met |
 | SLVT at most 28% of cells | 7.6% of 103,174 logic cells (7,835 SLVT) | release, `make check_vt_final` | met |
 | static IR drop 1.25% in the block | 0.886% on VSS (6.2 mV), 0.421% on VDD, at 101.05 mW (first pass 3.82% and 2.37%) | release, ir and power; `runs/grid.rst` | met |
-| block Liberty within 10 ps of the routed block | every port arc within 8.0 ps at SS, 5.4 ps at TT and 4.2 ps at FF in func mode, 8.0, 4.7 and 3.1 ps in shift mode | release, `make views compare_views` | met |
+| block Liberty within 10 ps of the routed block | every port arc within 8.0 ps at SS, 5.4 ps at TT and 4.2 ps at FF in func mode, 8.0, 4.7 and 3.1 ps in shift mode | release, `make views compare_views` | met (estimate) |
 | pair: abutment, feeder by abutment, matched clock latency | 98 feeder pins meet by abutment; clock latency to the two blocks' pins at SS 61.2 and 61.0 ps (clk), 61.2 and 60.1 ps (aclk), within 1.0 ps of each other (first pass 63.7, 62.8 and 59.3 ps) | release, pair flow's tree stage (`build/pair/stages/cts.log`); `runs/pair_first.rst` | met |
-| pair: flat timing at SS and FF in both modes | func SS setup +12.7 ps, hold +20.2 ps; func FF hold +2.7 ps; shift SS setup +515.4 ps; shift FF hold +2.7 ps (before the final stage kept 12 ps between the clocks: func FF hold -2.1 ps, `runs/eco.rst`) | release, `make pair_flat_timing` | met |
-| pair: timing through the block's views, budgets from the blocks' registers | func SS setup +95.2 ps, hold +62.1 ps; FF hold +25.6 ps in both modes; shift SS setup +542.1 ps. Against flat timing on the worst ten block pins of each check, 83 rows differ by more than 10 ps, the views optimistic by up to 42 ps (input setup at SS); without derates 28 rows, up to 26.7 ps; each group traced to its cause, one path of each read | release, `make pair_abutment pair_abutment_compare` and a probe without derates, `runs/abutment.rst` (On the release's databases, pin by pin) | met; the views are optimistic on port paths (open item) |
+| pair: flat timing at SS and FF in both modes | func SS setup +12.7 ps, hold +20.2 ps; func FF hold +2.7 ps; shift SS setup +515.4 ps; shift FF hold +2.7 ps (before the final stage kept 12 ps between the clocks: func FF hold -2.1 ps, `runs/eco.rst`) | release, `make pair_flat_timing` | met (estimate) |
+| pair: timing through the block's views, budgets from the blocks' registers | func SS setup +95.2 ps, hold +62.1 ps; FF hold +25.6 ps in both modes; shift SS setup +542.1 ps. Against flat timing on the worst ten block pins of each check, 83 rows differ by more than 10 ps, the views optimistic by up to 42 ps (input setup at SS); without derates 28 rows, up to 26.7 ps; each group traced to its cause, one path of each read | release, `make pair_abutment pair_abutment_compare` and a probe without derates, `runs/abutment.rst` (On the release's databases, pin by pin) | met (estimate); the views are optimistic on port paths (open item) |
 | pair: IR drop 0.75% at the bump pitch of its documents | 0.321% on VDD, 0.341% on VSS (first pass 2.47% on VDD) | release, ir | met |
 | pair: sign-off checks of its own layout | routing clean, lvs passes, DRC deck 0 markers; SIGNOFF OPEN with slack on its `tool:` row only, so the release bars fail | release | met; slack open (`tool:`), not signed off |
 | loop at most eight piece times | about 154 of 256 cycles at two lanes; asserted on every piece | *Elbeuf-ISPR specification*, Loop latency; bench runs | met |
@@ -138,16 +156,16 @@ pair built on it.
 |---|---|---|---|
 | an outline that every copy in a row lands on one grid with (*Integration notes*) | 143.424 x 215.46 um: 2,656 sites, 3,984 M1 and M3 tracks, 2,988 M5 tracks, 2,241 M7 tracks, 798 rows; 30,902 um2; the floorplan check's grid items fail on release 1.0's 143.586 um and pass here; 55.29% at the floorplan | `make floorplan_check`; `runs/excerpts/floorplan_grid.txt` | met |
 | block signed off | SIGNOFF PASS ispr, 28 passed (record not applicable in a recording run) | recorded sign-off run | met |
-| 1.0 GHz at SS, func | setup WNS +2.7 ps (release 1.0 +12.7 ps; shrinks by 10.0 ps, paths not read; the first rebuild +19.0 ps) | slack | met |
-| hold at every corner | +2.6 ps at FF in both modes (release 1.0 +2.7 ps; shrinks by 0.1 ps); 13.7 ps between `clk` and `aclk` after 95 threshold-voltage swaps | slack; final stage log | met |
-| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 270.7 to 338.6 ps, aclk 302.9 to 316.4 ps, 67.9 ps over both clocks; at FF 182.0 to 236.1 ps, 54.1 ps (release 1.0: 347.3 ps and 55.6 ps; skew grows by 12.3 ps; the first rebuild missed at 351.3 ps, 375.3 ps and 97.2 ps) | `make clock_check` | met |
+| 1.0 GHz at SS, func | setup WNS +2.7 ps (release 1.0 +12.7 ps; shrinks by 10.0 ps, paths not read; the first rebuild +19.0 ps) | slack | met (estimate) |
+| hold at every corner | +2.6 ps at FF in both modes (release 1.0 +2.7 ps; shrinks by 0.1 ps); 13.7 ps between `clk` and `aclk` after 95 threshold-voltage swaps | slack; final stage log | met (estimate) |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 270.7 to 338.6 ps, aclk 302.9 to 316.4 ps, 67.9 ps over both clocks; at FF 182.0 to 236.1 ps, 54.1 ps (release 1.0: 347.3 ps and 55.6 ps; skew grows by 12.3 ps; the first rebuild missed at 351.3 ps, 375.3 ps and 97.2 ps) | `make clock_check` | met (estimate) |
 | clock pins at TT at most 60 ps (sign-off) | 56.2 ps (release 1.0 49.2 ps) | clocks | met |
 | static IR drop 1.25% in the block | 0.496% on VSS (3.47 mV), 0.421% on VDD, at 99.75 mW (release 1.0 0.886%; the first rebuild 1.199% on a VSS rail end without a via, `runs/outline.rst`) | ir, power | met |
 | SLVT at most 28% of cells | 7.4% of 102,520 logic cells | `make check_vt_final` | met |
 | scan shift, eight chains | 8 chains shift through the final netlist; the broken netlist and the mixed chain fail as they must | `make scan_shift scan_shift_bad scan_chains_bad` | met |
-| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -73.7 to +27.6 ps at SS and from -19.4 to +13.7 ps at FF, both modes; the pair's pins: late aclk less early clk -4.3 to -1.3 ps, late clk less early aclk 13.2 to 19.5 ps | `make clock_bound pair_clock_bound` | met |
-| block Liberty within 10 ps of the routed block | every port figure within 3.9 ps at SS, 3.3 ps at TT and 3.4 ps at FF in func mode, 2.2, 2.0 and 1.8 ps in shift mode, with the block timed at the views' slews and derates | `make compare_views` | met |
-| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | 0 of 7,568 pin checks over 10 ps, at most 9.8 ps (`u_ispr1/scan_en` setup, shift mode at SS); the feeder inputs' setup and hold are tables over their own slew. The first rebuild's models: 24 over 10 ps on `u_ispr0`'s feeder inputs at SS (13.0 ps), release 1.0's: 4,163 (`runs/models.rst`) | `make pair_abutment_compare`; `runs/excerpts/models_compare_split.txt` | met |
+| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -73.7 to +27.6 ps at SS and from -19.4 to +13.7 ps at FF, both modes; the pair's pins: late aclk less early clk -4.3 to -1.3 ps, late clk less early aclk 13.2 to 19.5 ps | `make clock_bound pair_clock_bound` | met (estimate) |
+| block Liberty within 10 ps of the routed block | every port figure within 3.9 ps at SS, 3.3 ps at TT and 3.4 ps at FF in func mode, 2.2, 2.0 and 1.8 ps in shift mode, with the block timed at the views' slews and derates | `make compare_views` | met (estimate) |
+| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | 0 of 7,568 pin checks over 10 ps, at most 9.8 ps (`u_ispr1/scan_en` setup, shift mode at SS); the feeder inputs' setup and hold are tables over their own slew. The first rebuild's models: 24 over 10 ps on `u_ispr0`'s feeder inputs at SS (13.0 ps), release 1.0's: 4,163 (`runs/models.rst`) | `make pair_abutment_compare`; `runs/excerpts/models_compare_split.txt` | met (estimate) |
 | pair signed off | SIGNOFF OPEN ispr_pair, 27 passed, open on slack (its `tool:` row): output setup -283.8 ps, hold -291.9 ps at SS from the budgets' reference; IR 0.336%, 199.9 mW; flat timing passes (func SS setup +2.7 ps, FF hold +2.6 ps; shift SS +509.5 ps) and so does the run through the views (func SS +81.4 ps, FF hold +7.8 ps) | the pair's recorded sign-off run; `make pair_flat_timing pair_abutment` | open on the `tool:` row, not signed off |
 
 What the sign-off command does not measure is covered by the project's own
