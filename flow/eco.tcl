@@ -246,21 +246,14 @@ if {[drv_count]} {
 # split trees of thin wire
 # The estimates read a long tree of thin wire under its limit where the
 # extraction has it well over (a BUFx24 driving 87 pins spread over 10 x 30 um
-# gave 327 ps at the far pins, from 21 ps at its output). A net of eight
-# loads or more that the extraction still reads over its limit is split by
-# position: each half of its loads, along the longer side of their spread,
-# gets a buffer of its own at the centre of that half.
+# gave 327 ps at the far pins, from 21 ps at its output), and slow at its far
+# pins (122.8 ps of wire delay behind a BUFx24 of 83 pins). Such a net is
+# split by position: each half of its loads, along the longer side of their
+# spread, gets a buffer of its own at the centre of that half.
 set split_buffer BUFx12f_ASAP7_75t_L
-set split_nets {}
 set split_count 0
-foreach name [slew_violators] {
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq "" || [get_full_name $net] in $split_nets} continue
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < 8} continue
-  lappend split_nets [get_full_name $net]
-}
-foreach net_name $split_nets {
+proc split_net {net_name} {
+  global split_buffer split_count
   set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
   set points {}
   foreach pin $loads {
@@ -280,6 +273,33 @@ foreach net_name $split_nets {
       -location [list $x $y] -buffer_name $buffer -net_name $buffer
     incr split_count
   }
+}
+
+# nets of eight loads or more that the extraction still reads over their limit
+set split_nets {}
+foreach name [slew_violators] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq "" || [get_full_name $net] in $split_nets} continue
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < 8} continue
+  lappend split_nets [get_full_name $net]
+}
+
+# nets of 32 loads or more on paths within 10 ps of setup, which the
+# ECO's routing can take (5.4 ps on the repaired RTL's chain)
+foreach path [violations max 10] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_full_name $net] in $split_nets} continue
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < 32} continue
+    lappend split_nets [get_full_name $net]
+  }
+}
+foreach net_name $split_nets {
+  split_net $net_name
 }
 if {$split_count} {
   utl::info FLW 116 "[llength $split_nets] nets split by position with $split_count buffers: $split_nets"
