@@ -174,10 +174,14 @@ The router's checker after the functional routing found 836 markers, and
 616 after its second round, for the router's repair stage to take up (the
 earlier chain's repair stage started from 168).
 
-Not done: the fix of this path and the rest of the chain (the functional
-ECO again, the router's repair, the final stage), sign-off at both levels,
-the project's checks of the final database, the views and their comparison,
-the pair. The next step is to give the functional ECO the same kind of
-split for nets of many loads on its failing paths, or to bound the fanout
-that placement's repair leaves on such nets, and to judge it at the ECO's
-routing.
+The ECO now also splits nets of 32 loads or more on paths within 10 ps of
+setup, since its routing took 5.4 ps (commit cce6215). Run by hand on the
+shift ECO's output database, the functional ECO split three nets
+(``net15115``, ``net20575``, ``net13740``) with six buffers and reached
++7.4 ps of setup before its routing, against +3.2 ps without the split.
+
+Not done: the functional ECO's routing with the new split was running when
+this record was written and has not been read; the rest of the chain (the
+router's repair, the final stage), sign-off at both levels, the project's
+checks of the final database, the views and their comparison, and the pair
+have not run on the repaired RTL.
