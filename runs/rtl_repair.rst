@@ -180,8 +180,13 @@ shift ECO's output database, the functional ECO split three nets
 (``net15115``, ``net20575``, ``net13740``) with six buffers and reached
 +7.4 ps of setup before its routing, against +3.2 ps without the split.
 
-Not done: the functional ECO's routing with the new split was running when
-this record was written and has not been read; the rest of the chain (the
+Its routing then ran by hand as well: after the first two passes the
+router's checker read 867 markers on 963 nets (836 without the split), and
+the pass that routes them again had not ended when the session stopped, so
+its timing after routing was not read.
+
+Not done: the functional ECO's routing with the new split to its end and
+its timing gate; the rest of the chain (the
 router's repair, the final stage), sign-off at both levels, the project's
 checks of the final database, the views and their comparison, and the pair
 have not run on the repaired RTL.

@@ -44,8 +44,9 @@ that routing), on a path through a second such tree, a BUFx24 behind the
 inverse transform's `negate` register driving 83 pins with 122.8 ps of
 wire delay to the far one (`runs/rtl_repair.rst`). The ECO now splits
 such nets on paths within 10 ps of setup too (commit cce6215), which gave
-+7.4 ps before the functional ECO's routing in a run by hand; the rest of
-the chain has not run. Until a rebuild is
++7.4 ps before the functional ECO's routing in a run by hand, whose
+routing did not end before the session stopped; the rest of the chain has
+not run. Until a rebuild is
 signed off, every layout figure in this README and in *Integration notes*
 comes from the RTL before the repair (the development chain at commit
 50cdcb0), and the sign-off runs in `runs/signoff.csv` are that chain's.
