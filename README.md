@@ -86,9 +86,9 @@ the released synthesis, in a clone beside this checkout
   FF hold +2.6 ps), and its recorded sign-off run ends SIGNOFF OPEN on its
   `tool:` slack row alone (27 passed).
 
-Release 1.1 has not been cut: its clean `make signoff` (4 h 41 min for
-release 1.0 on this machine) is the next step, at a commit whose
-`runs/signoff.csv` holds this chain's recorded figures.
+Release 1.1 has not been cut. It now waits for the layout of the repaired
+RTL, and its clean `make signoff` (4 h 41 min for release 1.0 on this
+machine) comes after that chain's recorded runs.
 
 How release 1.0 got there: the block was rebuilt from synthesis with a fix at the
 cause of each miss of the first pass (`runs/rebuild.rst`) and taken
