@@ -29,6 +29,19 @@
 # and their nets get guides from an incremental global route; the pass
 # that follows takes their wires off and routes them anew.
 #
+# Delay buffers come out first. The latency ECO (flow/eco_latency.tcl)
+# trims clk alone, and the leaf balancing of the tree stage brings aclk's
+# 89 sinks up to clk's latest group through a chain of delay buffers; on
+# the chain of the repaired RTL, clk's latest group came out later at the
+# tree stage than before, and aclk read 344.8 to 352.7 ps after the
+# router's repair, over the specification's 350 ps, with clk at 348.4 ps
+# (runs/rtl_repair.rst). So each clock's delay buffers (clkdly_*) above
+# sinks later than the target come out here as in the latency ECO
+# (plan_latency_trim in flow/clock_latency.tcl: latest sink first, none
+# below the skew floor), each input net is routed anew from new guides,
+# and a buffer is looked for to move only above sinks that the plan leaves
+# over the target.
+#
 # ROUTE_FIX_OUT: the repaired database read; ROUTE_FIX_OVER: pins to
 # release, one a line; ROUTE_FIX_MOVED: the database written for the next
 # pass (written whenever a buffer moves); ROUTE_FIX_MOVED_NAMES: the
@@ -70,17 +83,26 @@ proc tree_output {inst} {
 
 set movers {}
 set late {}
+set trims {}
 foreach port {clk aclk} {
-  set sinks [walk_clock_tree $port]
-  set values [lmap pin $sinks {set sink_latency($pin)}]
-  set high [tcl::mathfunc::max {*}$values]
-  set low [tcl::mathfunc::min {*}$values]
+  lassign [tree_spread $port] high low skew
   utl::info FLW 231 [format "%s at the slow corner after the repair: insertion %.1f ps, earliest sink %.1f ps, skew %.1f ps" \
-    $port $high $low [expr {$high - $low}]]
+    $port $high $low $skew]
+  # the plan walks the tree again and leaves each sink's latency as
+  # predicted with its delay buffers out
+  lassign [plan_latency_trim $port $insertion_target $clock_skew_target] removed - floor
+  set sinks [array names sink_latency]
+  if {[llength $removed]} {
+    set values [lmap pin $sinks {set sink_latency($pin)}]
+    utl::info FLW 242 [format "%s: %d delay buffers to take out (%s); predicted insertion %.1f ps, earliest sink %.1f ps, floor %.1f ps" \
+      $port [llength $removed] [join $removed " "] [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values] $floor]
+    lappend trims {*}$removed
+  }
   foreach pin $sinks {
     if {$sink_latency($pin) <= $insertion_target} continue
     set found ""
     foreach name [lreverse $sink_chain($pin)] {
+      if {$name in $trims} continue
       set inst [$block findInst $name]
       if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
       set input [$inst findITerm A]
@@ -119,15 +141,25 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
 }
 
 set channel [open $::env(ROUTE_FIX_OVER) w]
-if {![dict size $movers]} {
+if {![dict size $movers] && ![llength $trims]} {
   close $channel
-  utl::info FLW 233 "no clock buffer to move for insertion"
+  utl::info FLW 233 "no clock buffer to move or take out for insertion"
 } else {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   global_route -start_incremental
   set release {}
   set insts {}
+  # the delay buffers out; a net that a later removal destroyed is gone
+  set touched {}
+  foreach name $trims {
+    lappend touched [[remove_tree_buffer $name] getName]
+  }
+  set trimmed_nets {}
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend trimmed_nets $net }
+  }
   dict for {name entry} $movers {
     lassign $entry inst driver length wire pin latency
     # centre of the buffer's loads' bounding box
@@ -158,24 +190,32 @@ if {![dict size $movers]} {
   }
 
   # legalization of the moved buffers alone
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $insts && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  if {[llength $insts]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $insts && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
   }
-  detailed_placement
   check_placement -verbose
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
   foreach inst $insts {
     lassign [centre [$inst getBBox]] x y
     utl::info FLW 235 [format "%s legalized at (%.1f, %.1f) um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   global_connect
   global_route -end_incremental -congestion_report_file $report_dir/congestion_route_fix_latency.rpt
+  # each input net of a buffer taken out is named by one of its pins
+  foreach net $trimmed_nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} { utl::error FLW 243 "net [$net getName] has no pin after the delay buffers came out" }
+    lappend release "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
   foreach pin $release {
     set slash [string last / $pin]
     set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
@@ -189,5 +229,5 @@ if {![dict size $movers]} {
   foreach inst $insts { puts $channel [$inst getName] }
   close $channel
   write_db $::env(ROUTE_FIX_MOVED)
-  utl::info FLW 237 "[llength $insts] clock buffers moved for insertion; nets of [llength $release] pins to route anew in $::env(ROUTE_FIX_MOVED)"
+  utl::info FLW 237 "[llength $insts] clock buffers moved and [llength $trims] delay buffers taken out for insertion; nets of [llength $release] pins to route anew in $::env(ROUTE_FIX_MOVED)"
 }
