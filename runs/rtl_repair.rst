@@ -4,8 +4,7 @@ Two RTL repairs after the freeze
 Two faults in the frozen RTL gave wrong levels and reconstructions for
 legal input. Both were repaired in the RTL (commits ddf8507 and 58e4c85),
 and the block was built again from synthesis on the 143.424 x 215.46 um
-outline with the flow of the release 1.1 candidate, then signed off at both
-levels.
+outline with the flow of the release 1.1 candidate (The rebuild, below).
 
 The QP of a command
 -------------------
@@ -103,9 +102,10 @@ The rebuild
 
 A development chain in a clone beside the working checkout ran ``make
 gds`` on the repaired RTL from an empty build folder: synthesis to
-detailed route at commit 58e4c85, and the ECO stage at commit ddd5b75
-(the later commits change no input of the earlier stages). It has not
-reached a final database, so nothing of it is signed off.
+detailed route at commit 58e4c85, the ECO stage first at commit ddd5b75
+and then from the shift ECO on at commit cce6215, and the router's repair
+and the final stage at commit 6cd6980 (each later commit changes no input
+of the stages before it). The first run of the ECO stage:
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +180,161 @@ shift ECO's output database, the functional ECO split three nets
 (``net15115``, ``net20575``, ``net13740``) with six buffers and reached
 +7.4 ps of setup before its routing, against +3.2 ps without the split.
 
-Its routing then ran by hand as well: after the first two passes the
-router's checker read 867 markers on 963 nets (836 without the split), and
-the pass that routes them again had not ended when the session stopped, so
-its timing after routing was not read.
+That run by hand was stopped with the session, before its routing ended.
 
-Not done: the functional ECO's routing with the new split to its end and
-its timing gate; the rest of the chain (the
-router's repair, the final stage), sign-off at both levels, the project's
-checks of the final database, the views and their comparison, and the pair
-have not run on the repaired RTL.
+The ECO with the split near setup, the router's repair and the final stage
+--------------------------------------------------------------------------
+
+The chain then ran ``make gds`` again from the shift ECO (its stamp had
+changed with commit cce6215). The shift ECO gave the same result as before
+(one net split, hold +5.0 ps before its routing). The functional ECO split
+the same three nets as the run by hand and met setup with +7.4 ps before
+its routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - functional ECO before / after its routing, SS setup (ps)
+     - +7.4 / +8.3 (hold at FF +5.0 / +3.2)
+   * - router's checker after the functional routing, rounds 0 and 1
+     - 867 markers on 963 nets, then 599 on 776 nets
+   * - ECO stage from the shift ECO to the end of the functional routing
+     - about 1 h 40 min
+
+The router's repair stage (``flow/route_fix.tcl``) cleared the markers in
+its first pass. Its clock round then read 20 register clock pins over
+60 ps at TT (103.9 ps at most, on transpose bank leaves), moved four leaf
+drivers to the centres of their sinks and routed their nets anew (worst
+pin 59.5 ps after). Its insertion round read at SS, nominal:
+
+- ``clk`` 272.9 to 348.4 ps, and ``aclk`` 344.8 to 352.7 ps, over the
+  specification's 350 ps. The latency ECO (``flow/eco_latency.tcl``) trims
+  ``clk`` alone, and the tree stage's leaf balancing had brought ``aclk``'s
+  89 sinks up to ``clk``'s latest group (``aclk`` 364.0 to 371.6 ps at the
+  tree stage, against 302.9 to 316.4 ps at the end of the chain before the
+  repair). The round moved one buffer on a long input wire, and could do
+  nothing for ``aclk``: ``qp[29]`` and the other late ``aclk`` sinks had no
+  buffer on a long wire above them.
+
+That first run of the stage was stopped, and the round now takes delay
+buffers out of each clock's branches that are later than the stage's
+target of 340 ps, with the latency ECO's own plan, before it looks for a
+buffer to move (commit 6cd6980). The stage ran again from the ECO's
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - what it did
+   * - pass 1 (router's repair, nothing held)
+     - 0 markers after it
+   * - round 1, clock pin slews at TT
+     - 20 pins over 60 ps; four leaf drivers moved, their nets routed anew
+       (pass 2: 242 markers, 0 after 4 repair steps)
+   * - round 2, insertion at SS
+     - ``clk`` 348.4 ps, ``aclk`` 352.7 ps; 12 delay buffers out of ``clk``
+       and 9 out of ``aclk`` (predicted 339.9 and 332.6 ps); pass 3 ended on
+       DRT-1231 at a transpose bank's scan enable pin, whose net pass 4
+       routed anew (220 markers, 0 after 4 repair steps)
+   * - round 3
+     - worst TT clock pin 59.5 ps; ``clk`` 343.6 ps, ``aclk`` 332.2 ps; one
+       more delay buffer out of ``clk``; pass 5, 0 markers
+   * - the stage
+     - 49 min
+
+The final stage (17 min) read setup +8.4 ps at SS and hold -11.3 ps at FF
+in functional mode: taking the delay buffers out of late branches brought
+their registers' launch earlier against capturing registers on other
+branches. 367 threshold-voltage swaps (142 of them scan flops, the rest
+buffers, inverters and a few gates; 8 more in shift mode) took hold to
++0.7 ps, short of the stage's 2.5 ps margin. The worst path left runs from
+``u_fdst.u_core.u_transpose.write_bank[173]`` to ``read_bank[173]`` through
+cells that are all RVT already, with its capture clock 57.1 ps after its
+launch at FF; between ``clk`` and ``aclk`` the worst hold is 12.5 ps.
+
+
+Sign-off of that layout
+-----------------------
+
+The project's own checks on the final database all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_vt_final``
+     - 8.6% SLVT of 103,565 cells
+   * - ``scan_shift``, and the bad inputs of ``scan_shift_bad`` and
+       ``scan_chains_bad``
+     - pass, and the bad inputs fail as they must
+   * - ``views``, ``xcheck``, ``floorplan_check``
+     - pass
+   * - ``clock_check`` at SS, both modes
+     - ``clk`` 272.9 to 339.9 ps (mean 324.4), ``aclk`` 319.2 to 332.2 ps
+       (mean 323.9), skew 67.1 ps over both clocks
+   * - ``clock_check`` at FF
+     - ``clk`` 183.6 to 238.9 ps, skew 55.3 ps; ``aclk`` 211.4 to 219.6 ps
+   * - ``compare_views``, worst difference
+     - func 3.1, 2.6 and 2.4 ps at SS, TT and FF; shift 1.7, 1.5 and 1.3 ps
+   * - ``clock_bound`` (``aclk`` less ``clk``)
+     - -76.7 to +29.7 ps at SS, -17.2 to +14.7 ps at FF
+
+The recorded sign-off run of the block (``signoff run signoff/ispr.toml
+--record``) failed on one check, ``ir``, and passed the other 27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func SS
+     - +8.4 ps
+   * - hold, func SS and FF
+     - +12.6 and +0.7 ps
+   * - IR drop, VSS and VDD
+     - **1.398%** (9.78 mV at ``clkdly_40216947``, (12.80, 138.24) um),
+       over the 1.25% limit; 0.42%
+   * - power at TT
+     - 100.7 mW
+   * - clock pins at TT
+     - 59.46 ps
+   * - DRC
+     - 0 markers in 66 windows
+   * - cells, synthesized and placed; cell area
+     - 97,888 and 103,565; 15,590 um2
+
+The worst VSS drop sits on the rail stub that ``runs/outline.rst`` already
+describes (y = 138.24 um, 8.6 um of rail from the row's west end to the
+first via at x = 20.28 um). The earlier chain's layout passed with 0.496%
+only because no hot cell stood there. This time the tree's delay and leaf
+buffers of ``clk`` sit on it (``clkdly_40216947``, ``clkdly_40116946``,
+``clkbuf_1_0__f__086958_`` and ``clkbuf_1_0__f__086982_``).
+
+The pair on this block (``make pair_gds``, then its recorded sign-off run)
+failed ``levels``, since the block's report says FAIL, and kept its open
+``slack`` row (*tool:*, output setup -320.6 ps and hold -313.1 ps at SS,
+see ``signoff/pending``). Its ``ir``, ``drc`` and ``lvs`` passed. The
+stand-ins read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - func SS setup / hold (ps)
+     - func FF hold (ps)
+   * - ``make pair_flat_timing``
+     - +8.4 / +12.6
+     - +0.7
+   * - ``make pair_abutment``
+     - +39.9 / +33.2
+     - +8.7
+
+``make pair_abutment_compare`` failed on one pin of 7,568 pin checks:
+hold at ``u_ispr0/s_axi_araddr[3]`` reads 54.5 ps through the views and
+79.1 ps flat at SS (24.6 ps apart), and 19.2 and 29.9 ps at FF, in both
+modes. The views are the pessimistic side here. Every other pin lies
+within 10 ps.
