@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/checks.tcl
-read_db $stage_dir/eco_fixed.odb
+read_db $stage_dir/grid_fixed.odb
 
 # grid vias whose cuts stand out of their straps (flow/pg_vias.tcl)
 source flow/pg_vias.tcl

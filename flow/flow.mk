@@ -25,7 +25,7 @@ FLOW_OPENROAD = FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) \
 FLOW_RTL := $(wildcard rtl/*.sv)
 FLOW_SDC := constraints/ispr_common.sdc constraints/ispr_func.sdc constraints/ispr_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route eco route_fix final gds flow clean_flow picture
+.PHONY: synth floorplan pdn scan place place_timing floorplan_check cts grt route eco route_fix grid_fix final gds flow clean_flow picture
 
 synth: $(FLOW_SYNTH)
 floorplan: $(FLOW_STAGES)/floorplan.odb
@@ -38,6 +38,7 @@ grt: $(FLOW_STAGES)/grt.odb
 route: $(FLOW_STAGES)/routed.odb
 eco: $(FLOW_STAGES)/eco.odb
 route_fix: $(FLOW_STAGES)/eco_fixed.odb
+grid_fix: $(FLOW_STAGES)/grid_fixed.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 flow: place_timing floorplan_check
@@ -65,6 +66,7 @@ INPUTS_eco_latency := flow/eco_latency.tcl flow/clock_latency.tcl flow/eco_hold.
 INPUTS_eco_clock := flow/eco_clock.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_eco_route := flow/eco_route.tcl flow/eco_route_pass.tcl flow/route_check_run.tcl flow/eco_hold.tcl flow/route_check.tcl flow/clock_slew.tcl flow/clock_latency.tcl flow/spef_corner.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 INPUTS_route_fix := flow/route_fix.tcl flow/route_fix_pass.tcl flow/route_fix_clock.tcl flow/route_fix_latency.tcl flow/clock_latency.tcl flow/checks.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/settings.tcl constraints/ispr_func.sdc
+INPUTS_grid_fix := flow/grid_fix.tcl flow/grid_patch.tcl flow/route_fix_pass.tcl flow/route_fix_clock.tcl flow/checks.tcl flow/clock_slew.tcl flow/eco_hold.tcl flow/spef_corner.tcl flow/settings.tcl constraints/ispr_func.sdc
 INPUTS_final := flow/final.tcl flow/final_hold.tcl flow/pg_vias.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_STAMPS)/%.sha: FORCE
@@ -145,9 +147,14 @@ $(FLOW_STAGES)/eco.odb: $(FLOW_STAGES)/eco_func_placed.odb $(FLOW_STAMPS)/eco_ro
 $(FLOW_STAGES)/eco_fixed.odb: $(FLOW_STAGES)/eco.odb $(FLOW_STAMPS)/route_fix.sha
 	ROUTE_FIX_IN=$< ROUTE_FIX_OUT=$@ ROUTE_FIX_DRC=$(FLOW_STAGES)/reports/route_fix_drc.rpt $(call FLOW_OPENROAD,route_fix)
 
+# Via stacks for the rails that the grid's cut-outs leave far from the
+# straps, and the router's repair around them (flow/grid_fix.tcl).
+$(FLOW_STAGES)/grid_fixed.odb: $(FLOW_STAGES)/eco_fixed.odb $(FLOW_STAMPS)/grid_fix.sha
+	GRID_FIX_IN=$< GRID_FIX_OUT=$@ $(call FLOW_OPENROAD,grid_fix)
+
 # Fill and extraction, then hold repair by threshold-voltage swaps on the
 # extracted block, one mode a session (flow/final_hold.tcl).
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/eco_fixed.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAGES)/grid_fixed.odb $(FLOW_STAMPS)/final.sha
 	$(call FLOW_OPENROAD,final)
 	FINAL_MODE=func $(call FLOW_OPENROAD,final_hold,_func)
 	FINAL_MODE=shift $(call FLOW_OPENROAD,final_hold,_shift)
