@@ -31,25 +31,28 @@ other. The bench runs `qp_accept` and `ref_burst` (and the pair's
 LANES = 2 and, through `make bench-lanes4`, at LANES = 4.
 
 **The layout of the repaired RTL is not signed off.** A development chain
-(a clone beside this checkout: the stages up to the ECO at commit 58e4c85,
-whose inputs have not changed since, and the ECO stage at commit ddd5b75)
-rebuilt the block from synthesis on the
-143.424 um outline: 97,895 synthesized cells, 55.32% at the floorplan,
-setup +4.8 ps and hold +8.0 ps at global route, detailed route clean in
-25 min. The shift ECO first stopped on one net that the extraction reads
-at 327 ps of slew (a BUFx24 driving 87 pins through thin wire), and now
-splits such nets (commit ddd5b75). The chain then stopped at the gate
-after the functional ECO's routing: setup -2.2 ps at SS (+3.2 ps before
-that routing), on a path through a second such tree, a BUFx24 behind the
-inverse transform's `negate` register driving 83 pins with 122.8 ps of
-wire delay to the far one (`runs/rtl_repair.rst`). The ECO now splits
-such nets on paths within 10 ps of setup too (commit cce6215), which gave
-+7.4 ps before the functional ECO's routing in a run by hand, whose
-routing did not end before the session stopped; the rest of the chain has
-not run. Until a rebuild is
-signed off, every layout figure in this README and in *Integration notes*
-comes from the RTL before the repair (the development chain at commit
-50cdcb0), and the sign-off runs in `runs/signoff.csv` are that chain's.
+(a clone beside this checkout, from an empty build folder) rebuilt the
+block from synthesis on the 143.424 um outline and took it to GDS:
+synthesis to detailed route at commit 58e4c85, the ECO stage at commits
+ddd5b75 and cce6215 (it now splits thin-wire buffer trees that the
+extraction reads over the slew limit, and nets of 32 loads or more on
+paths within 10 ps of setup), and the router's repair and final stages at
+commit 6cd6980 (the repair now takes delay buffers out of late branches of
+both clocks, `aclk`'s included). Every project check passed on that
+layout (clock check at SS: `clk` 272.9 to 339.9 ps, `aclk` 319.2 to
+332.2 ps, 67.1 ps of skew over both). Its recorded `signoff run` ended
+**SIGNOFF FAIL ispr, 27 passed, failed `ir`**: VSS drop 1.398% against
+the 1.25% limit, at a clock delay buffer on the VSS rail at y = 138.24 um,
+which runs 8.6 um from the row's end to its first via to the straps
+(`runs/outline.rst` found that stub and three more). Setup was +8.4 ps at
+SS and hold +0.7 ps at FF, thin, after 367 threshold-voltage swaps. The
+pair on it failed `levels` with the block, and its models-against-flat
+comparison failed on one pin (`u_ispr0/s_axi_araddr[3]` hold, the views
+24.6 ps pessimistic at SS). Figures are in `runs/rtl_repair.rst`. Until a
+rebuild is signed off, the layout figures in the tables below and in
+*Integration notes* come from the RTL before the repair (the development
+chain at commit 50cdcb0), and the sign-off runs in `runs/signoff.csv` are
+that chain's.
 
 **Release 1.0** is commit 3906746, the latest release (see Release). Its
 block is signed off on the 143.586 um outline, and its pair is not
@@ -278,7 +281,7 @@ folder, detailed route 23 min at a peak of 17 GB, the ECO stage 58 min,
 the router's repair 28 min, final and GDS 12 min):
 
 - `make gds` builds the block from synthesis to GDS, one stage at a time
-  (`synth floorplan pdn scan place cts grt route eco route_fix final gds`); each
+  (`synth floorplan pdn scan place cts grt route eco route_fix grid_fix final gds`); each
   stage restarts from the previous stage's database and reruns only when
   the content of its own inputs changed. The ECO stage buffers the clock
   pins over the typical-corner slew target and routes detoured clock nets
@@ -294,7 +297,11 @@ the router's repair 28 min, final and GDS 12 min):
   its clock sinks when it stands away from them; once the slews hold, it reads
   the insertion at SS and moves a clock buffer that hangs at the far end
   of a long input wire above late sinks halfway to its driver, and routes
-  its nets anew. The final stage trims the SRAM feed arrays and swaps
+  its nets anew. The `grid_fix` stage gives every VDD or VSS rail that
+  runs more than 4 um from a via to the straps (the grid's cut-outs round
+  the SRAMs leave four) the via stacks of the straps that stop just short
+  of it, and lets the router repair the wires they meet
+  (`flow/grid_fix.tcl`). The final stage trims the SRAM feed arrays and swaps
   cells on short hold paths to slower threshold voltages (`runs/eco.rst`).
   The router runs on 12 threads, the other stages on 4. `make ir_estimate`
   judges the grid at placement with the workload's activity of the last
