@@ -280,7 +280,11 @@ proc check_value {input clock type data_edge bounded} {
     set value [expr {$setup ? $data + $margin - $latency : $latency + $margin - $data}]
     if {$worst eq "" || $value > $worst} { set worst $value }
   }
-  if {$worst eq ""} { utl::error FLW 174 "$type arc of $input to $clock: no $data_edge path into the block's registers" }
+  if {$worst eq ""} {
+    # a strap value may block every path of an arc, which then keeps its free value
+    if {$::strap_pass} { return "" }
+    utl::error FLW 174 "$type arc of $input to $clock: no $data_edge path into the block's registers"
+  }
   return [expr {$worst * 1e12}]
 }
 
@@ -320,7 +324,8 @@ proc compute_checks {inputs slews_of} {
         lassign $arc input clock type
         set bounded [expr {[dict exists $bounded_resets $input] && [regexp {^(setup|recovery)} $type]}]
         foreach edge $edges {
-          dict set values $arc ${edge}_constraint [check_value $input $clock $type $edge $bounded]
+          set value [check_value $input $clock $type $edge $bounded]
+          if {$value ne ""} { dict set values $arc ${edge}_constraint $value }
         }
       }
     }
@@ -337,12 +342,59 @@ if {[llength $feeder_inputs] != [dict size $neighbour_slews]} {
 set port_slew [dict get $corner_slew other]
 set port_slews {}
 foreach input $feeder_inputs { dict set port_slews $input [dict create rise $port_slew fall $port_slew] }
-set low_values [compute_checks $feeder_inputs $port_slews]
-dict for {input slews} $neighbour_slews {
-  set_input_transition -rise [dict get $slews rise] [get_ports $input]
-  set_input_transition -fall [dict get $slews fall] [get_ports $input]
+set strap_pass 0
+proc neighbour_transitions {} {
+  global neighbour_slews
+  dict for {input slews} $neighbour_slews {
+    set_input_transition -rise [dict get $slews rise] [get_ports $input]
+    set_input_transition -fall [dict get $slews fall] [get_ports $input]
+  }
 }
+set low_values [compute_checks $feeder_inputs $port_slews]
+neighbour_transitions
 set check_values [compute_checks [dict keys $by_input] ""]
+
+# checks at each strap value
+# The parent ties inst_id of each instance, and flat timing carries the tie
+# cells into the block, so a path that exists only for some strap values is
+# blocked in the other instances. Timed with the strap free, such a check
+# was 24.6 ps pessimistic on s_axi_araddr[3] hold in u_ispr0 (its worst path
+# reads the ID word's bit 0, live only with inst_id[0] high). Each check is
+# therefore computed at every strap value too, and an arc that moves by more
+# than 2 ps gets one group per value, conditioned on both strap bits.
+set strap_ports {inst_id[1] inst_id[0]}
+set strap_inputs [lsearch -all -inline -not -glob [dict keys $by_input] {inst_id*}]
+set strap_feeders [lsearch -all -inline -not -glob $feeder_inputs {inst_id*}]
+set strap_values {}
+set strap_low {}
+set strap_pass 1
+foreach strap {0 1 2 3} {
+  set_case_analysis [expr {$strap >> 1}] [get_ports [lindex $strap_ports 0]]
+  set_case_analysis [expr {$strap & 1}] [get_ports [lindex $strap_ports 1]]
+  dict set strap_low $strap [compute_checks $strap_feeders $port_slews]
+  neighbour_transitions
+  dict set strap_values $strap [compute_checks $strap_inputs ""]
+}
+unset_case_analysis [get_ports {inst_id[*]}]
+set strap_pass 0
+set strap_threshold 2.0
+set split_arcs {}
+foreach strap {0 1 2 3} {
+  foreach {source free} [list [dict get $strap_values $strap] $check_values [dict get $strap_low $strap] $low_values] {
+    dict for {arc tables_of} $source {
+      dict for {table value} $tables_of {
+        if {abs($value - [dict get $free $arc $table]) > $strap_threshold} { dict set split_arcs $arc 1 }
+      }
+    }
+  }
+}
+
+proc strap_condition {strap} {
+  global strap_ports
+  return [join [list [expr {$strap >> 1 ? "" : "!"}][lindex $strap_ports 0] \
+    [expr {$strap & 1 ? "" : "!"}][lindex $strap_ports 1]] { & }]
+}
+
 set tables 0
 dict for {arc tables_of} $check_values { incr tables [dict size $tables_of] }
 set largest_change 0.0
@@ -353,10 +405,6 @@ set lines [split [read $channel] \n]
 close $channel
 set output {}
 set pin ""
-set related ""
-set type ""
-set table ""
-set replaced 0
 set template_added 0
 set slew_template 1
 foreach line $lines {
@@ -364,8 +412,79 @@ foreach line $lines {
     set slew_template [expr {max($slew_template, $number + 1)}]
   }
 }
+
+# One timing group with the check values given; a feeder input's check
+# becomes a table over its own transition.
+proc render_group {group values lows} {
+  global pin slew_template port_slew neighbour_slews largest_change largest_slew_step replaced
+  set related ""
+  set type ""
+  set table ""
+  set result {}
+  foreach line $group {
+    if {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {^(\s*)(\w+)\((template_\d+|scalar)\)( \{)$} $line -> indent table kind brace]} {
+      set arc [list $pin $related $type]
+      if {$kind eq "scalar" && [dict exists $lows $arc $table]} {
+        set line "$indent$table\(template_$slew_template\)$brace"
+      }
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+      set arc [list $pin $related $type]
+      if {[dict exists $values $arc $table]} {
+        set value [dict get $values $arc $table]
+        set largest_change [expr {max($largest_change, abs($value - $numbers))}]
+        if {[dict exists $lows $arc $table]} {
+          set low [dict get $lows $arc $table]
+          set high_slew [dict get $neighbour_slews $pin [expr {$table eq "rise_constraint" ? "rise" : "fall"}]]
+          if {$high_slew <= $port_slew} {
+            utl::error FLW 182 "$pin: the neighbour's slew $high_slew ps is not above the port buffer's $port_slew ps"
+          }
+          set largest_slew_step [expr {max($largest_slew_step, abs($value - $low))}]
+          regexp {^(\s*)} $head -> indent
+          lappend result [format "%sindex_1(\"%.5f, %.5f\");" $indent $port_slew $high_slew]
+          set line $head[format "%.5f, %.5f" $low $value]$tail
+        } else {
+          set line $head[format %.5f $value]$tail
+        }
+        dict set replaced "$arc $table" 1
+      }
+    }
+    lappend result $line
+  }
+  return $result
+}
+
+set replaced {}
+set split_groups 0
 set commented 0
+set group {}
+set in_group 0
 foreach line $lines {
+  if {$in_group} {
+    lappend group $line
+    if {$line ne "      \}"} continue
+    set in_group 0
+    set related ""
+    set type ""
+    foreach item $group {
+      regexp {related_pin : "([^"]+)"} $item -> related
+      regexp {timing_type : (\w+)} $item -> type
+    }
+    set arc [list $pin $related $type]
+    if {![dict exists $split_arcs $arc]} {
+      lappend output {*}[render_group $group $check_values $low_values]
+      continue
+    }
+    foreach strap {0 1 2 3} {
+      set values [dict merge $check_values [dict get $strap_values $strap]]
+      set lows [dict merge $low_values [dict get $strap_low $strap]]
+      set copy [linsert $group 1 "        when : \"[strap_condition $strap]\";"]
+      lappend output {*}[render_group $copy $values $lows]
+    }
+    incr split_groups
+    continue
+  }
   if {!$commented && [regexp {^(\s*comment\s*: )"";$} $line -> head]} {
     set line "${head}\"mean register clock latency behind the pin, early and late: [join $latencies {, }]\";"
     set commented 1
@@ -377,50 +496,25 @@ foreach line $lines {
       set template_added 1
     }
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-  } elseif {[regexp {^\s*timing\(\)} $line]} {
-    set related ""
-    set type ""
-  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
-  } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
-  } elseif {[regexp {^(\s*)(\w+)\((template_\d+|scalar)\)( \{)$} $line -> indent table kind brace]} {
-    # a feeder input's check becomes a table over its own transition
-    set arc [list $pin $related $type]
-    if {$kind eq "scalar" && [dict exists $low_values $arc $table]} {
-      set line "$indent$table\(template_$slew_template\)$brace"
-    }
-  } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
-    set arc [list $pin $related $type]
-    if {[dict exists $check_values $arc $table]} {
-      set value [dict get $check_values $arc $table]
-      set largest_change [expr {max($largest_change, abs($value - $numbers))}]
-      if {[dict exists $low_values $arc $table]} {
-        set low [dict get $low_values $arc $table]
-        set high_slew [dict get $neighbour_slews $pin [expr {$table eq "rise_constraint" ? "rise" : "fall"}]]
-        if {$high_slew <= $port_slew} {
-          utl::error FLW 182 "$pin: the neighbour's slew $high_slew ps is not above the port buffer's $port_slew ps"
-        }
-        set largest_slew_step [expr {max($largest_slew_step, abs($value - $low))}]
-        regexp {^(\s*)} $head -> indent
-        lappend output [format "%sindex_1(\"%.5f, %.5f\");" $indent $port_slew $high_slew]
-        set line $head[format "%.5f, %.5f" $low $value]$tail
-      } else {
-        set line $head[format %.5f $value]$tail
-      }
-      incr replaced
-    }
+  } elseif {$line eq "      timing() \{"} {
+    set group [list $line]
+    set in_group 1
+    continue
   }
   lappend output $line
 }
+if {$in_group} { utl::error FLW 266 "$lib.new ends inside a timing group" }
 if {!$template_added} { utl::error FLW 183 "$lib.new has no table template" }
 if {!$commented} { utl::error FLW 178 "$lib.new has no comment line for the clock latencies" }
-if {$replaced != $tables} {
-  utl::error FLW 175 "$tables check tables in $lib.new, but $replaced were replaced"
+if {[dict size $replaced] != $tables} {
+  utl::error FLW 175 "$tables check tables in $lib.new, but [dict size $replaced] were replaced"
 }
 set channel [open $lib.new w]
 puts -nonewline $channel [join $output \n]
 close $channel
-utl::info FLW 176 [format "%d check tables from the block's derated timing, %.1f ps from the writer's at most; feeder inputs' checks over %.1f ps to the neighbour's slew, %.1f ps apart at most; bounded resets %s; %s" \
-  $tables $largest_change $port_slew $largest_slew_step [expr {[dict size $bounded_resets] ? [join [dict keys $bounded_resets] { and }] : "none"}] [join $latencies {, }]]
+utl::info FLW 176 [format "%d check tables from the block's derated timing, %.1f ps from the writer's at most; feeder inputs' checks over %.1f ps to the neighbour's slew, %.1f ps apart at most; %d check arcs split by strap value (%s); bounded resets %s; %s" \
+  $tables $largest_change $port_slew $largest_slew_step $split_groups [join [lsort -unique [lmap arc [dict keys $split_arcs] {lindex $arc 0}]] {, }] \
+  [expr {[dict size $bounded_resets] ? [join [dict keys $bounded_resets] { and }] : "none"}] [join $latencies {, }]]
 
 # early view
 # The model holds one clock-to-output arc for each clock edge, at the late

@@ -71,9 +71,16 @@ proc read_model {file mode} {
   return [dict create lines $kept_lines templates $templates groups $groups]
 }
 
+# An arc split by strap value keeps its own condition, joined to the mode's.
 proc conditioned {group mode} {
   global conditions
-  return [linsert $group 1 "        when : \"[dict get $conditions $mode]\";"]
+  set condition [dict get $conditions $mode]
+  set at [lsearch -regexp $group {^\s*when : "}]
+  if {$at < 0} {
+    return [linsert $group 1 "        when : \"$condition\";"]
+  }
+  regexp {when : "([^"]*)"} [lindex $group $at] -> own
+  return [lreplace $group $at $at "        when : \"$condition & $own\";"]
 }
 
 foreach suffix {"" _early} {
