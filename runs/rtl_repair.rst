@@ -338,3 +338,87 @@ hold at ``u_ispr0/s_axi_araddr[3]`` reads 54.5 ps through the views and
 79.1 ps flat at SS (24.6 ps apart), and 19.2 and 29.9 ps at FF, in both
 modes. The views are the pessimistic side here. Every other pin lies
 within 10 ps.
+
+The grid repair
+---------------
+
+The stub comes from the grid stage. Its cut-out round each SRAM starts at
+the macro's halo, and the M5 straps of one net stop at that net's last
+rail short of it, so the other net's rail one row further in runs to the
+first full-height strap with no via. Mending it in the grid stage would
+rebuild every stage after it (about five hours), so a stage after the
+router's repair does it on the routed block (``flow/grid_fix.tcl``, commit
+db187d5). It looks for every M2 rail stretch over 4 um without a via to
+M3 (the straps of one net stand 2.7 um apart), extends each strap of that
+net that stops within one rail pitch of the rail over it, and copies the
+strap's M2-to-M5 via stack from its last rail. The router's pass of the
+repair stage then repairs the wires that the new shapes meet, and the
+clock pin slews are read again.
+
+On the final block's input (``eco_fixed.odb``) it found the four rails
+that ``runs/outline.rst`` names and no other, and added 18 stacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VSS rail
+     - stretch without a via before
+     - straps extended
+   * - y = 138.24 um
+     - x 11.61 to 20.28 um
+     - 3
+   * - y = 187.92 um
+     - x 1.08 to 20.28 um
+     - 7
+   * - y = 101.52 um
+     - x 1.08 to 12.18 um
+     - 4
+   * - y = 99.36 um
+     - x 130.98 to 142.34 um
+     - 4
+
+The router's first step over the whole die found 27 markers against the
+new shapes, and one repair step cleared them. The worst register clock pin
+stayed at 59.5 ps at TT. The stage took 10 minutes. The final stage then
+gave the same timing as before, since no cell moved (setup +8.4 ps, hold
+-11.3 ps before its 367 swaps and +0.7 ps after them).
+
+The recorded sign-off run of the block on that database ended **SIGNOFF
+PASS ispr, 28 passed**:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without the grid repair
+     - with it
+   * - IR drop, VSS
+     - 1.398% (9.78 mV at ``clkdly_40216947``)
+     - 0.504% (3.53 mV at ``place14701``, (11.99, 33.48) um)
+   * - drop at ``clkdly_40216947`` on the rail at y = 138.24 um
+     - 9.78 mV
+     - 2.23 mV
+   * - IR drop, VDD
+     - 0.42%
+     - 0.42%
+   * - setup func SS, hold func FF
+     - +8.4 ps, +0.7 ps
+     - +8.4 ps, +0.7 ps
+   * - power at TT, clock pins at TT
+     - 100.7 mW, 59.46 ps
+     - 100.7 mW, 59.46 ps
+   * - DRC, routing
+     - 0 markers, clean
+     - 0 markers, clean
+
+The worst drop now lies where the earlier chain had it, near (12.0,
+32.9) um. The rails at y = 99.36, 101.52 and 187.92 um read 0.9, 1.2 and
+1.3 mV at most. The project's checks that ran on this final database
+(``check_vt_final``, ``scan_shift`` with its bad inputs, ``clock_check``,
+``xcheck`` and ``floorplan_check``) passed, with the figures of the
+table above for the layout at 6cd6980.
+
+The hold margin of +0.7 ps at FF is thin. The final stage stops its swaps
+at the worst path, whose cells are all RVT already, so more hold would
+need delay cells on that path or a tree stage that keeps the transpose
+banks' write and read branches closer.

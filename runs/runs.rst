@@ -342,6 +342,24 @@ placement, global-route or extracted parasitics as the stage has them.
      - the router's checker: 836 markers, 616 after its second round
      - clk at SS after the latency ECO 349.5 ps, skew 76.9 ps; the worst path crosses a BUFx24 driving 83 pins with 122.8 ps of wire delay
      - rtl_repair.rst
+   * - the same chain from the shift ECO, with the split of many-load nets near setup (commit cce6215), router's repair and final stage at commit 6cd6980
+     - GDS; SIGNOFF FAIL ispr, 27 passed, failed: ir
+     - +7.4 before the functional ECO's routing, +8.3 after it; +8.4 at sign-off
+     - +531.5 (sign-off)
+     - +0.7 / +0.7 at FF after 367 + 8 threshold-voltage swaps (-11.3 before them)
+     - none
+     - router's repair: 0 markers after five passes; sign-off drc 0 markers
+     - IR 1.398% on VSS at a clock delay buffer on the rail at y = 138.24 um; clk at SS 272.9 to 339.9 ps, aclk 319.2 to 332.2 ps; 15,590 um2; the pair: levels fails with the block, models against flat timing 1 pin over 10 ps (24.6 ps)
+     - rtl_repair.rst
+   * - the same layout with the grid repair stage (commit db187d5) from the router's repair
+     - grid repair: 4 rails, 18 via stacks
+     -
+     -
+     -
+     - none
+     - 27 router markers after the patch, 0 after one repair step (10 min)
+     - worst TT clock pin 59.5 ps, unchanged
+     - rtl_repair.rst
 
 The bring-up on a trial top and the failing runs of every check are in
 flow_bringup.rst and flow_checks.rst.

@@ -3,19 +3,19 @@ ispr,bench_candidate_cycles,128
 ispr,bench_feeder_cycles,2
 ispr,bench_lanes,2
 ispr,candidate_lane_cycles,256
-ispr,cell_area_um2,15524.1
+ispr,cell_area_um2,15589.6
 ispr,core_area_um2,29979
 ispr,die_area_um2,30902.1
 ispr,excepted_endpoints,12
 ispr,exceptions,6
-ispr,hold_slack_ns,0.002581
+ispr,hold_slack_ns,0.000679
 ispr,max_delays_ns,3
 ispr,period_ns,1
-ispr,power_mw,99.7478
-ispr,setup_slack_ns,0.002697
-ispr,synth_cells,97400
-ispr,timed_endpoints,80530
-ispr,wire_length_um,622994
+ispr,power_mw,100.698
+ispr,setup_slack_ns,0.008447
+ispr,synth_cells,97888
+ispr,timed_endpoints,79670
+ispr,wire_length_um,650088
 ispr_pair,cell_area_um2,152.099
 ispr_pair,core_area_um2,69301.7
 ispr_pair,die_area_um2,70782.8
