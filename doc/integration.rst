@@ -443,6 +443,19 @@ One that leaves it free times both sets of arcs. The per-mode files
 (``ispr_ss_func.lib`` and so on) stay beside the merged ones but are not
 handed over.
 
+A few checks depend on the instance's position, because ``inst_id`` feeds
+the ID word of the AXI readback and the feeder's destination compare. The
+views compute every setup and hold arc with ``inst_id`` free and again at
+each of its four values, and an arc that moves by more than 2 ps is
+written once per value under a condition on both strap bits, joined to
+the mode's (``when : "!test_mode & !inst_id[1] & inst_id[0]"``). Tie
+``inst_id`` with tie cells or constants that the timer sees, so that each
+instance reads the arcs of its own position. With the strap left free the
+timer takes the worst of the four. On the repaired RTL's block one arc is
+split this way, the hold of ``s_axi_araddr[3]`` to ``aclk``. At SS it
+asks for 222.0 and 220.5 ps (rise and fall) at position 0, 230.5 and
+246.3 ps at position 2, and 232.6 and 249.2 ps at positions 1 and 3.
+
 Clock latency and derates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -30,29 +30,33 @@ other. The bench runs `qp_accept` and `ref_burst` (and the pair's
 `qp_accept`) fail on the RTL before the repair and pass after it, at
 LANES = 2 and, through `make bench-lanes4`, at LANES = 4.
 
-**The layout of the repaired RTL is not signed off.** A development chain
-(a clone beside this checkout, from an empty build folder) rebuilt the
-block from synthesis on the 143.424 um outline and took it to GDS:
-synthesis to detailed route at commit 58e4c85, the ECO stage at commits
-ddd5b75 and cce6215 (it now splits thin-wire buffer trees that the
-extraction reads over the slew limit, and nets of 32 loads or more on
-paths within 10 ps of setup), and the router's repair and final stages at
-commit 6cd6980 (the repair now takes delay buffers out of late branches of
-both clocks, `aclk`'s included). Every project check passed on that
-layout (clock check at SS: `clk` 272.9 to 339.9 ps, `aclk` 319.2 to
-332.2 ps, 67.1 ps of skew over both). Its recorded `signoff run` ended
-**SIGNOFF FAIL ispr, 27 passed, failed `ir`**: VSS drop 1.398% against
-the 1.25% limit, at a clock delay buffer on the VSS rail at y = 138.24 um,
-which runs 8.6 um from the row's end to its first via to the straps
-(`runs/outline.rst` found that stub and three more). Setup was +8.4 ps at
-SS and hold +0.7 ps at FF, thin, after 367 threshold-voltage swaps. The
-pair on it failed `levels` with the block, and its models-against-flat
-comparison failed on one pin (`u_ispr0/s_axi_araddr[3]` hold, the views
-24.6 ps pessimistic at SS). Figures are in `runs/rtl_repair.rst`. Until a
-rebuild is signed off, the layout figures in the tables below and in
+**The block of the repaired RTL is signed off** (the third table below,
+`runs/rtl_repair.rst`). A development chain rebuilt it from synthesis on
+the 143.424 um outline from an empty build folder (synthesis to detailed
+route at commit 58e4c85, the ECO stage at commits ddd5b75 and cce6215,
+the router's repair and final stages at commit 6cd6980; each later commit
+changes no input of the stages before it). Its first recorded `signoff
+run` failed `ir` alone: 1.398% of VSS drop at a clock delay buffer on a
+rail that ran 8.6 um from the row's end to its first via, one of four
+such rails that the grid's cut-outs round the SRAMs leave. The
+`grid_fix` stage (commit db187d5) gives those rails the via stacks of the
+straps that stop short of them, and the block's recorded run on its
+output ends **SIGNOFF PASS ispr, 28 passed** (VSS drop 0.504%, setup
++8.4 ps at SS, hold +0.7 ps at FF). Its `ispr` rows in `runs/signoff.csv`
+are that run's. The hold margin is thin, and the cell count is about
+twice the architecture's estimate.
+
+The pair on the repaired block is not yet recorded. On the layout before
+the grid repair it failed `levels` with the block, and its comparison of
+the views with flat timing failed on one pin: hold at
+`u_ispr0/s_axi_araddr[3]` read 24.6 ps worse through the views, because
+the views timed `inst_id` free and that check's worst path reads the ID
+word's bit 0, which the pair's tie cells block in `u_ispr0`. The views now
+split such an arc by strap value (commit 932eab0). Until the pair is
+recorded on the repaired block, the pair figures in this README and in
 *Integration notes* come from the RTL before the repair (the development
-chain at commit 50cdcb0), and the sign-off runs in `runs/signoff.csv` are
-that chain's.
+chain at commit 50cdcb0), as do its `ispr_pair` rows in
+`runs/signoff.csv`.
 
 **Release 1.0** is commit 3906746, the latest release (see Release). Its
 block is signed off on the 143.586 um outline, and its pair is not
@@ -174,6 +178,25 @@ pair built on it.
 | block Liberty within 10 ps of the routed block | every port figure within 3.9 ps at SS, 3.3 ps at TT and 3.4 ps at FF in func mode, 2.2, 2.0 and 1.8 ps in shift mode, with the block timed at the views' slews and derates | `make compare_views` | met (estimate) |
 | models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | 0 of 7,568 pin checks over 10 ps, at most 9.8 ps (`u_ispr1/scan_en` setup, shift mode at SS); the feeder inputs' setup and hold are tables over their own slew. The first rebuild's models: 24 over 10 ps on `u_ispr0`'s feeder inputs at SS (13.0 ps), release 1.0's: 4,163 (`runs/models.rst`) | `make pair_abutment_compare`; `runs/excerpts/models_compare_split.txt` | met (estimate) |
 | pair signed off | SIGNOFF OPEN ispr_pair, 27 passed, open on slack (its `tool:` row): output setup -283.8 ps, hold -291.9 ps at SS from the budgets' reference; IR 0.336%, 199.9 mW; flat timing passes (func SS setup +2.7 ps, FF hold +2.6 ps; shift SS +509.5 ps) and so does the run through the views (func SS +81.4 ps, FF hold +7.8 ps) | the pair's recorded sign-off run; `make pair_flat_timing pair_abutment` | open on the `tool:` row, not signed off |
+
+Repaired RTL (commits ddf8507 and 58e4c85), development chain from
+synthesis on the 143.424 um outline, with the grid repair (layout of
+commit db187d5, views of commit 932eab0; `runs/rtl_repair.rst`). Its
+block figures come from the block's recorded sign-off run (its `ispr` rows
+in `runs/signoff.csv`) and the project's checks of the same database.
+
+| target (specification) | measured | where it comes from | state |
+|---|---|---|---|
+| block signed off | SIGNOFF PASS ispr, 28 passed (without the grid repair: SIGNOFF FAIL, ir at 1.398%) | recorded sign-off run | met |
+| bit-exact with the C model, including the two repaired faults | bench, coverage and gatesim pass; `qp_accept` and `ref_burst` fail before the repair and pass after it, at LANES = 2 and 4 | bench, gatesim; `make bench-lanes4` | met |
+| about 50,000 cells (estimate) | 97,888 synthesized, 103,565 placed | `synth_cells`, `placed_cells` | measured; the estimate is not met |
+| 1.0 GHz at SS, func | setup WNS +8.4 ps | slack | met (estimate) |
+| hold at every corner | +0.7 ps at FF in both modes, after 367 threshold-voltage swaps in func mode and 8 in shift mode; 12.5 ps between `clk` and `aclk` | slack; final stage log | met (estimate), thin |
+| insertion at most 350 ps, skew at most 80 ps, both clocks | clk at SS 272.9 to 339.9 ps, aclk 319.2 to 332.2 ps, 67.1 ps over both clocks; at FF clk 183.6 to 238.9 ps, aclk 211.4 to 219.6 ps, 55.3 ps | `make clock_check` | met (estimate) |
+| clock pins at TT at most 60 ps (sign-off) | 59.46 ps | clocks | met, thin |
+| static IR drop 1.25% in the block | 0.504% on VSS (3.53 mV), 0.42% on VDD, at 100.7 mW | ir, power | met |
+| SLVT at most 28% of cells | 8.6% of 103,565 logic cells | `make check_vt_final` | met |
+| scan shift, eight chains | 8 chains shift through the final netlist; the broken netlist and the mixed chain fail as they must | `make scan_shift scan_shift_bad scan_chains_bad` | met |
 
 What the sign-off command does not measure is covered by the project's own
 checks: the four-state check, the floorplan check, the scan shift
