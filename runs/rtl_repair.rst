@@ -422,3 +422,85 @@ The hold margin of +0.7 ps at FF is thin. The final stage stops its swaps
 at the worst path, whose cells are all RVT already, so more hold would
 need delay cells on that path or a tree stage that keeps the transpose
 banks' write and read branches closer.
+
+The views by strap value
+------------------------
+
+The views' one pin over 10 ps from flat timing, hold at
+``u_ispr0/s_axi_araddr[3]``, was read path by path on the pair before the
+grid repair. The view's hold arc came from the path ``input107`` to
+``_120076_`` (AND3) to ``_120093_`` (OR3) to ``s_axi_rdata[0]``, which is
+bit 0 of the ID word in the AXI readback, gated by ``inst_id[0]``. The pair
+ties ``inst_id`` of ``u_ispr0`` to 00 with tie cells, and flat timing
+carries the constants into the block, so that path is blocked there and
+the worst flat path ends at ``s_axi_rdata[4]`` instead (79.1 ps against
+54.5 ps through the view). In ``u_ispr1``, whose strap is 01, the view and
+flat timing agreed (56.4 and 54.6 ps). Clock edges, latencies and slews
+accounted only for the 2 ps that every pin shows.
+
+``flow/views.tcl`` now computes every setup and hold arc with ``inst_id``
+free and at each of its four values, and writes an arc that moves by more
+than 2 ps once per value, under a ``when`` condition on both strap bits
+that ``flow/views_merge.tcl`` joins to the mode's (commit 932eab0). On the
+final database one arc moved, the hold of ``s_axi_araddr[3]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``inst_id``
+     - hold at SS, rise / fall (ps)
+   * - free (the arc before)
+     - 232.6 / 249.2
+   * - 00
+     - 222.0 / 220.5
+   * - 01 and 11
+     - 232.6 / 249.2
+   * - 10
+     - 230.5 / 246.3
+
+A view session takes about twice as long as before (21 min for the six at
+six at a time, against about 15 min for the six three at a time).
+
+The pair on the repaired block
+------------------------------
+
+The pair was built again on the grid-repaired block and its new views
+(``make pair_gds``, 3 min), and its recorded sign-off run ended **SIGNOFF
+OPEN ispr_pair, 27 passed, open: slack**, on its ``tool:`` row alone
+(``signoff/pending``). ``levels`` now passes with the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the grid repair and the strap split
+     - after
+   * - sign-off
+     - FAIL, levels; slack open
+     - OPEN, slack only (27 passed)
+   * - slack row (``tool:``): output setup / hold at SS
+     - -320.6 / -313.1 ps
+     - -320.6 / -313.1 ps
+   * - IR drop, power
+     - pass
+     - 0.339% (2.37 mV), 201.8 mW
+   * - ``make pair_flat_timing``, func SS setup / hold, FF hold
+     - +8.4 / +12.6, +0.7 ps
+     - +8.4 / +12.7, +0.7 ps
+   * - ``make pair_abutment``, func SS setup / hold, FF hold
+     - +39.9 / +33.2, +8.7 ps
+     - +39.9 / +33.2, +8.7 ps
+   * - ``make pair_abutment_compare``
+     - 1 of 7,568 pin checks over 10 ps (24.6 ps)
+     - 0 of 7,568, at most -9.6 ps (``u_ispr0/scan_en`` hold)
+   * - ``make pair_clock_bound``
+     - pass
+     - pass (late ``aclk`` less early ``clk`` -4.0 to -0.9 ps, late
+       ``clk`` less early ``aclk`` 13.1 to 19.3 ps)
+
+The block's ``compare_views`` on the new views read at most 3.1 ps
+(func SS), and ``make clock_bound`` gives ``aclk`` less ``clk`` from
+-76.7 to +29.7 ps at SS and from -17.2 to +14.7 ps at FF, in both modes.
+``make handoff`` wrote the hand-off of this block. The -9.6 ps on
+``scan_en`` lies close to the 10 ps limit, as it did on the earlier
+rebuild.

@@ -351,14 +351,23 @@ placement, global-route or extracted parasitics as the stage has them.
      - router's repair: 0 markers after five passes; sign-off drc 0 markers
      - IR 1.398% on VSS at a clock delay buffer on the rail at y = 138.24 um; clk at SS 272.9 to 339.9 ps, aclk 319.2 to 332.2 ps; 15,590 um2; the pair: levels fails with the block, models against flat timing 1 pin over 10 ps (24.6 ps)
      - rtl_repair.rst
-   * - the same layout with the grid repair stage (commit db187d5) from the router's repair
-     - grid repair: 4 rails, 18 via stacks
-     -
-     -
-     -
+   * - the same layout with the grid repair stage (commit db187d5) from the router's repair, final stage and GDS
+     - GDS; SIGNOFF PASS ispr, 28 passed
+     - +8.4 / 0 (sign-off)
+     - +531.5 (sign-off)
+     - +0.7 / +0.7 at FF after the same 367 + 8 swaps
      - none
-     - 27 router markers after the patch, 0 after one repair step (10 min)
-     - worst TT clock pin 59.5 ps, unchanged
+     - grid repair: 27 router markers against its 18 via stacks, 0 after one repair step (10 min); sign-off drc 0 markers
+     - IR 0.504% on VSS (3.53 mV), 100.7 mW; worst TT clock pin 59.46 ps; 15,590 um2; 8.6% SLVT
+     - rtl_repair.rst
+   * - the pair on that block, with the views split by strap value (commit 932eab0)
+     - pair GDS; SIGNOFF OPEN ispr_pair, 27 passed, open: slack on its tool: row (-320.6 / -313.1 ps at SS)
+     - flat +8.4 / 0; through the views +39.9
+     - flat +492.9
+     - flat +0.7 / +0.7 (FF); through the views +8.7 / +8.7
+     - none
+     - sign-off routing, drc and lvs pass
+     - IR 0.339%; 201.8 mW; models against flat timing: 0 of 7,568 pin checks over 10 ps (-9.6 ps at most); clock pins inside the block's bound
      - rtl_repair.rst
 
 The bring-up on a trial top and the failing runs of every check are in

@@ -16,16 +16,16 @@ ispr,setup_slack_ns,0.008447
 ispr,synth_cells,97888
 ispr,timed_endpoints,79670
 ispr,wire_length_um,650088
-ispr_pair,cell_area_um2,152.099
+ispr_pair,cell_area_um2,157.872
 ispr_pair,core_area_um2,69301.7
 ispr_pair,die_area_um2,70782.8
 ispr_pair,excepted_endpoints,8
 ispr_pair,exceptions,6
-ispr_pair,hold_slack_ns,-0.291897
+ispr_pair,hold_slack_ns,-0.313142
 ispr_pair,max_delays_ns,3
 ispr_pair,period_ns,1
-ispr_pair,power_mw,199.862
-ispr_pair,setup_slack_ns,-0.283815
+ispr_pair,power_mw,201.779
+ispr_pair,setup_slack_ns,-0.320595
 ispr_pair,synth_cells,4
 ispr_pair,timed_endpoints,1682
-ispr_pair,wire_length_um,8587.65
+ispr_pair,wire_length_um,8600.96
