@@ -148,32 +148,31 @@ arrivals and their spread, from the pin to the register clock pins:
      - skew (ps)
    * - ``clk``
      - SS
-     - 296.1
-     - 270.7 to 338.6
-     - 67.9
+     - 324.4
+     - 272.9 to 339.9
+     - 67.1
    * - ``aclk``
      - SS
-     - 310.3
-     - 302.9 to 316.4
-     - 13.4
+     - 323.9
+     - 319.2 to 332.2
+     - 12.9
    * - ``clk``
      - FF
-     - 200.6
-     - 182.0 to 236.1
-     - 54.1
+     - 221.6
+     - 183.6 to 238.9
+     - 55.3
    * - ``aclk``
      - FF
-     - 208.2
-     - 200.8 to 210.8
-     - 10.0
+     - 214.7
+     - 211.4 to 219.6
+     - 8.3
 
-These are the figures of ``make clock_check`` on the rebuild on the
-143.424 um outline with the tree stage's split by extent
-(``runs/outline.rst``), in ``build/views/clock_check/*.log``; functional
-and shift mode read the same. They meet the block's own targets of 350 ps
-of insertion and 80 ps of skew over both clocks (67.9 ps at SS); release
-1.0 read 291.6 to 347.3 ps for ``clk`` (55.6 ps of skew) and 320.0 to
-333.5 ps for ``aclk`` at SS.
+These are the figures of ``make clock_check`` on the layout of the
+repaired RTL with the grid repair (``runs/rtl_repair.rst``), in
+``build/views/clock_check/*.log``. Functional and shift mode read the
+same. They meet the block's own targets of 350 ps of insertion and 80 ps
+of skew over both clocks (67.1 ps at SS, 10.1 ps under the insertion
+target at SS).
 They change with every rebuild of the block, and this table is the one
 place to update. The check reads the mode's SDC, which puts a
 ``BUFx2_ASAP7_75t_L`` driver on each clock pin, whereas the models are
@@ -185,7 +184,9 @@ link leaves 1000 - 30 - 440 - 440 = 90 ps for the abutted wire and the skew
 between the two neighbours. The pair's flat timing (``make
 pair_flat_timing``, ``runs/pair_first.rst``) reads +372.5 ps of setup and
 +76.9 ps of hold on that link. In that pair both blocks' ``clk`` pins see
-63.7 ps at SS, and their ``aclk`` pins 62.8 and 59.3 ps. The pair's flow
+63.7 ps at SS, and their ``aclk`` pins 62.8 and 59.3 ps. On the pair of
+the repaired RTL's block the tree stage reads 61.8 and 61.6 ps for
+``clk`` and 62.0 and 60.8 ps for ``aclk`` at SS. The pair's flow
 stops when the two blocks of one clock are more than 5 ps apart, and the
 chip should hold all four instances within the same 5 ps. The pair does it
 with one BUFx12f for each clock, midway between the two pins, driving
@@ -205,10 +206,9 @@ taken positive (the smaller of the setup slack from ``clk`` to ``aclk`` and
 the hold slack from ``aclk`` to ``clk``). ``make clock_bound`` gives the
 range from the final database,
 ``make pair_clock_bound`` holds the pair's pins to it, and both modes read
-the same. The figures below come from the rebuild on the 143.424 um
-outline with the tree stage's split by extent (``runs/outline.rst``),
-whose paths between the clocks keep the final stage's 12 ps of hold
-(13.7 ps at FF).
+the same. The figures below come from the layout of the repaired RTL with
+the grid repair (``runs/rtl_repair.rst``), whose paths between the clocks
+keep the final stage's 12 ps of hold (12.5 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -218,13 +218,13 @@ whose paths between the clocks keep the final stage's 12 ps of hold
      - d to (ps)
      - the pair, late ``aclk`` less early ``clk`` / late ``clk`` less early ``aclk`` (ps)
    * - SS
-     - -73.7
-     - +27.6
-     - -2.8 to -1.3 / 18.2 to 19.5
+     - -76.7
+     - +29.7
+     - -2.4 to -0.9 / 18.0 to 19.3
    * - FF
-     - -19.4
-     - +13.7
-     - -4.3 to -2.8 / 13.2 to 14.4
+     - -17.2
+     - +14.7
+     - -4.0 to -2.6 / 13.1 to 14.3
 
 The arrivals are read at the first load behind each pin, which errs on
 the safe side by the block's own spread there (1.4 to 3.0 ps). The bound
@@ -494,8 +494,8 @@ are derated by 5% whatever the chip assumes.
 
 Each model states in its ``comment`` attribute the mean early and late
 latency of the block's registers behind each clock pin, with the derates
-(for example ``clk 295.6/343.5 ps, aclk 336.5/385.3 ps`` at SS on the
-rebuild's database). A
+(for example ``clk 291.0/338.7 ps, aclk 295.8/339.0 ps`` at SS on the
+repaired RTL's layout). A
 parent that counts port budgets from the block's registers, as the pair's
 SDC does in flat timing, counts them from these figures through the models.
 The clock pins also carry ``min_clock_tree_path`` and
@@ -511,9 +511,9 @@ a row each is driven either by the neighbour's feeder output or, at the
 row's first block (``fin_*``) and last block (``fout_ready``), by a port
 buffer of the chip, so their setup and hold arcs are tables over the
 input's own transition with two points: the port buffer's slew of the
-last row below and the neighbour's output slew. On the rebuild
-(``runs/outline.rst``) the two points are up to 11.5 ps apart at SS,
-8.1 ps at TT and 5.7 ps at FF, since the slower edge delays the data into
+last row below and the neighbour's output slew. On the repaired RTL's
+layout (``runs/rtl_repair.rst``) the two points are up to 11.3 ps apart at
+SS, 7.2 ps at TT and 4.6 ps at FF, since the slower edge delays the data into
 the block. The reader interpolates between them and extends the line
 beyond them. ``constraints/ispr_views.sdc`` sets them,
 and ``flow/views.tcl`` writes the slews of each model beside it
@@ -552,7 +552,7 @@ and ``flow/views.tcl`` writes the slews of each model beside it
      - the neighbour's output, and 9
      - the neighbour's output, and 7
      - the slew that the block's own ``fout_*`` (``fin_ready``) output gives
-       into the input's load, up to 70.8 ps at SS; and a port buffer beside
+       into the input's load, up to 84.2 ps at SS; and a port buffer beside
        the pin (the setup and hold arcs are tables over both)
    * - every other input, ``scan_in`` included
      - 12
@@ -693,11 +693,11 @@ Open items
 Release 1.0 (commit 3906746, ``runs/release.rst``) is the latest release:
 its block is signed off on the 143.586 um outline, and its pair ends
 SIGNOFF OPEN, open only on the row that the sign-off command can't serve.
-The rebuild on the 143.424 um outline with the tree stage's split by
-extent (``runs/outline.rst``) is signed off as a block and meets the
-block's own clock targets; release 1.1 waits for its clean run. The
-items below bear on integration, each with the run that gave its figure. ``signoff/pending`` holds every open
-sign-off item.
+The repaired RTL's block on the 143.424 um outline, with the grid repair
+(``runs/rtl_repair.rst``), is signed off as a block, and its pair ends
+SIGNOFF OPEN on the same row alone. Release 1.1 waits for a clean run of
+it. The items below bear on integration, each with the run that gave its
+figure. ``signoff/pending`` holds every open sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -710,29 +710,29 @@ sign-off item.
      - sign-off counts them from the clock edge at the pair's ports, while
        the models' arcs include the blocks' insertion (about 330 ps at SS
        behind the pins, and the pair's tree about 60 ps ahead of them), so
-       port paths read up to that much short there (output setup -283.8 ps,
-       hold -291.9 ps at SS). Flat timing (func SS setup +2.7 ps, FF hold
-       +2.6 ps) and timing through the models with the budgets counted from
-       the blocks' registers (func SS setup +81.4 ps, FF hold +7.8 ps)
+       port paths read up to that much short there (output setup -320.6 ps,
+       hold -313.1 ps at SS). Flat timing (func SS setup +8.4 ps, FF hold
+       +0.7 ps) and timing through the models with the budgets counted from
+       the blocks' registers (func SS setup +39.9 ps, FF hold +8.7 ps)
        pass
-     - the rebuild's pair, recorded sign-off run
+     - the repaired RTL's pair, recorded sign-off run
      - ``ispr_pair:slack`` (``tool:``)
    * - timing through the models against flat timing
      - every one of the 7,568 pin checks within 10 ps; the largest
-       difference is 9.8 ps, on ``scan_en`` setup in shift mode at SS
-       (flat timing better), close to the limit
-     - ``make pair_abutment_compare`` of the rebuild; ``runs/models.rst``
+       difference is -9.6 ps, on ``u_ispr0/scan_en`` hold, close to the
+       limit
+     - ``make pair_abutment_compare`` of the repaired RTL's pair
      - none
-   * - setup margin in the block
-     - +2.7 ps at SS (release 1.0: +12.7 ps); the paths have not been read
-     - the rebuild's recorded sign-off run
+   * - hold margin in the block
+     - +0.7 ps at FF after the final stage's swaps; the worst path, in the
+       transpose banks, is all RVT already. A parent whose flat timing
+       reads hold a few ps worse inside a block than the block alone must
+       leave that margin in its own trees
+     - the repaired RTL's block, recorded sign-off run
      - none
-   * - grid rail ends at the macro cut-outs
-     - four VSS rail ends on the halos' edges have no via for 8.7 to
-       19.2 um; the first rebuild's IR drop peaked on one of them (1.199%),
-       the rebuild with the split by extent reads 0.496%. A grid fix was
-       tried and is not in this flow (``runs/outline.rst``)
-     - grid probe of the released grid
+   * - clock pins at TT
+     - 59.46 ps against sign-off's 60 ps
+     - the same run
      - none
    * - input slews
      - the models hold for the slews of Input slews; a chip that drives a

@@ -458,8 +458,8 @@ final database one arc moved, the hold of ``s_axi_araddr[3]``:
    * - 10
      - 230.5 / 246.3
 
-A view session takes about twice as long as before (21 min for the six at
-six at a time, against about 15 min for the six three at a time).
+The six view sessions took 21 minutes six at a time, against about
+10 minutes three at a time before.
 
 The pair on the repaired block
 ------------------------------

@@ -15,10 +15,10 @@ row, chained by a 96-bit feeder bus that crosses each instance in two cycles.
 Left, the block's final database on the 143.424 x 215.46 um outline;
 right, the pair, two blocks abutted with no channel in a 304.1 x 232.7 um
 die, whose margin holds the port buffers. Both come from the development
-chain of the rebuild with the tree stage's split by extent (commit
-50cdcb0, `runs/outline.rst`), drawn by `make picture pair_picture`
-(`scripts/layout_picture.py`). Release 1.0's pictures showed the
-143.586 um outline.
+chain of the repaired RTL with the grid repair (layout of commit db187d5,
+the pair on the views of commit 932eab0, `runs/rtl_repair.rst`), drawn by
+`make picture pair_picture` (`scripts/layout_picture.py`). Release 1.0's
+pictures showed the 143.586 um outline.
 
 ## State
 
@@ -46,17 +46,20 @@ output ends **SIGNOFF PASS ispr, 28 passed** (VSS drop 0.504%, setup
 are that run's. The hold margin is thin, and the cell count is about
 twice the architecture's estimate.
 
-The pair on the repaired block is not yet recorded. On the layout before
-the grid repair it failed `levels` with the block, and its comparison of
-the views with flat timing failed on one pin: hold at
-`u_ispr0/s_axi_araddr[3]` read 24.6 ps worse through the views, because
-the views timed `inst_id` free and that check's worst path reads the ID
-word's bit 0, which the pair's tie cells block in `u_ispr0`. The views now
-split such an arc by strap value (commit 932eab0). Until the pair is
-recorded on the repaired block, the pair figures in this README and in
-*Integration notes* come from the RTL before the repair (the development
-chain at commit 50cdcb0), as do its `ispr_pair` rows in
-`runs/signoff.csv`.
+The pair on the repaired block ends **SIGNOFF OPEN ispr_pair, 27 passed,
+open only on its `tool:` slack row** (output setup -320.6 ps, hold
+-313.1 ps at SS, counted from the clock edge at the pair's ports), as
+release 1.0's pair did. Its stand-ins pass: flat timing (func SS setup
++8.4 ps, FF hold +0.7 ps) and timing through the views with budgets from
+the blocks' registers (func SS setup +39.9 ps, FF hold +8.7 ps). The views
+now split an arc by `inst_id` value where the strap moves it by more than
+2 ps (commit 932eab0): the hold of `s_axi_araddr[3]`, whose worst path
+reads the ID word's bit 0, had read 24.6 ps pessimistic in `u_ispr0`.
+With the split, every one of the 7,568 pin checks of the views against
+flat timing lies within 10 ps (-9.6 ps at most). Both levels' rows in
+`runs/signoff.csv` are these recorded runs. Earlier layout figures in the
+first two tables below are of the RTL before the repair, and are kept for
+comparison.
 
 **Release 1.0** is commit 3906746, the latest release (see Release). Its
 block is signed off on the 143.586 um outline, and its pair is not
@@ -197,6 +200,10 @@ in `runs/signoff.csv`) and the project's checks of the same database.
 | static IR drop 1.25% in the block | 0.504% on VSS (3.53 mV), 0.42% on VDD, at 100.7 mW | ir, power | met |
 | SLVT at most 28% of cells | 8.6% of 103,565 logic cells | `make check_vt_final` | met |
 | scan shift, eight chains | 8 chains shift through the final netlist; the broken netlist and the mixed chain fail as they must | `make scan_shift scan_shift_bad scan_chains_bad` | met |
+| block Liberty within 10 ps of the routed block | every port figure within 3.1 ps at SS, 2.6 ps at TT and 2.4 ps at FF in func mode, 1.7, 1.5 and 1.3 ps in shift mode | `make compare_views` | met (estimate) |
+| a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -76.7 to +29.7 ps at SS and from -17.2 to +14.7 ps at FF, both modes; the pair's pins: late aclk less early clk -4.0 to -0.9 ps, late clk less early aclk 13.1 to 19.3 ps | `make clock_bound pair_clock_bound` | met (estimate) |
+| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | 0 of 7,568 pin checks over 10 ps, at most -9.6 ps (`u_ispr0/scan_en` hold); before the split by strap value 1 pin at 24.6 ps | `make pair_abutment_compare` | met (estimate) |
+| pair signed off | SIGNOFF OPEN ispr_pair, 27 passed, open on slack (its `tool:` row): output setup -320.6 ps, hold -313.1 ps at SS from the budgets' reference; IR 0.339%, 201.8 mW; flat timing passes (func SS setup +8.4 ps, FF hold +0.7 ps; shift SS +492.9 ps) and so does the run through the views (func SS +39.9 ps, FF hold +8.7 ps) | the pair's recorded sign-off run; `make pair_flat_timing pair_abutment` | open on the `tool:` row, not signed off |
 
 What the sign-off command does not measure is covered by the project's own
 checks: the four-state check, the floorplan check, the scan shift
@@ -250,11 +257,14 @@ mean latency), the comparison with flat timing (every pin, path by path),
 the pair's placement of its blocks (`place_macro`), its M9 and bump
 pitch, and its scan link buffers; then the tree stage's split of clock
 gates by extent, the ECO routing's gate after its third pass (a warning),
-and the feeder inputs' two-slew check tables. The development chain at
-commit 50cdcb0 meets every target that release 1.1 sets (see State), so
-what remains is the clean `make signoff` itself. Open against release
-1.0: the setup margin (+2.7 ps, from +12.7 ps), the clock skew (67.9 ps,
-from 55.6 ps), the grid's rail ends at the macro cut-outs, and the pair's
+and the feeder inputs' two-slew check tables. Since then it carries the
+repaired RTL, the ECO's split of thin-wire buffer trees, the router's
+repair of both clocks' late branches, the grid repair stage and the
+views' split by strap value. The development chain of the repaired RTL
+meets every target that release 1.1 sets (see State), so what remains is
+the clean `make signoff` itself. Open against release 1.0: the hold
+margin (+0.7 ps at FF, from +2.7 ps), the clock pins at TT (59.46 ps,
+from 49.2 ps), the clock skew (67.1 ps, from 55.6 ps), and the pair's
 `tool:` slack row.
 
 ## RTL freeze
