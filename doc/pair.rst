@@ -137,7 +137,7 @@ are exactly the points of its own bump sites.
 
 The specification gives the pair 0.75% of static drop on each rail (5.25 mV
 at the typical 0.7 V), and the block 1.25% of its own. Each block draws the
-power of its own sign-off run, 101.1 mW in the last one, which is 144 mA on
+power of its own sign-off run, 100.7 mW in the last one, which is 144 mA on
 each rail.
 
 How sign-off draws a block's current

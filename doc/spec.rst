@@ -413,9 +413,12 @@ Power grid
 
 The block's share of the 2% static drop is 1.25% (8.75 mV of 0.7 V) on each
 rail, measured from its M8 pins with the kit's sheet and via resistances at
-the workload's power (101.1 mW in the last whole run). The rails are M1 and
+the workload's power (100.7 mW in the last whole run). The rails are M1 and
 M2 at the row pitch. M5 straps stand every 2.7 um, so no rail runs more than
-1.35 um to an M2-to-M5 via stack, M6 every 5.4 um, M7 every 10.8 um (0.416 um
+1.35 um to an M2-to-M5 via stack. The grid's cut-outs round the SRAMs stop
+the straps of one net one rail short of four rails of the other, and the
+grid repair stage after routing extends those straps over them with their
+stacks (``flow/grid_fix.tcl``). M6 every 5.4 um, M7 every 10.8 um (0.416 um
 wide, so that 14 pairs fit the core and the east edge has its own pair) and
 the M8 pins every 10.8 um (1.6 um wide).
 
