@@ -104,3 +104,12 @@ run once on an input that must fail, without a committed file changing.
      - ``Error: static drop over 0.75% on VDD, VSS`` (2.470% and 1.494%,
        as sign-off read them); then ``Error: block's signoff report ...
        is missing``. The new grid passes with 0.294% and 0.341%
+   * - rails far from any via (``flow/grid_fix.tcl``)
+     - the router's repaired database with the VSS stacks at y = 137.70 um
+       under the three straps that stop short of the rail at y = 138.24 um
+       taken out (``tests/cases/grid_fix_bad.tcl``, written to
+       ``GRID_BAD_OUT``, then the stage with ``FLOW_VARIANT=gridbad``)
+     - ``[ERROR FLW-0257] 2 rail stretches without a via could not be
+       mended``, after FLW-0251 for each strap without a stack to copy. On
+       the real input the stage found the four stretches, mended them and
+       passed
