@@ -9,10 +9,10 @@ adds the feeder source at the west end, one result consumer and one AXI
 master for each instance, the clock and reset distribution, the scan
 connections, and an M9 grid with bumps. ``ispr_pair`` (*Elbeuf-ISPR pair*)
 is two of these instances built the way the chip will build four, and most
-figures below that concern the level above the block come from it. The
-layout figures in these notes are those of the block and the pair built
-from the RTL before its two repairs of ``runs/rtl_repair.rst``, since the
-repaired block has not yet been laid out to the end.
+figures below that concern the level above the block come from it.
+Layout figures are those of the repaired RTL's block and pair on the
+143.424 um outline, with the grid repair (``runs/rtl_repair.rst``), unless
+a release or another run is named beside them.
 
 The delivered block has LANES = 2 and sustains one candidate per 128
 cycles, 7.8 million candidates a second at 1 GHz. A row of four therefore
@@ -270,10 +270,10 @@ Scan
 ----
 
 Each instance has eight chains of SDFH flops. Chain 0 holds the 87 ``aclk``
-flops and chains 1 to 7 hold 2,211 ``clk`` flops each, so no chain mixes the
-clocks. The chip shifts with ``test_mode`` and ``scan_en`` high, both reset
-pins high, and ``clk`` and ``aclk`` at 200 MHz in phase. A load of the
-longest chain takes 2,211 cycles, 11.1 us.
+flops and chains 1 to 7 hold 2,186 ``clk`` flops each, except chain 4 with
+2,185, so no chain mixes the clocks. The chip shifts with ``test_mode`` and
+``scan_en`` high, both reset pins high, and ``clk`` and ``aclk`` at 200 MHz
+in phase. A load of the longest chain takes 2,186 cycles, 10.9 us.
 
 .. list-table::
    :header-rows: 1
@@ -292,18 +292,18 @@ longest chain takes 2,211 cycles, 11.1 us.
 
 The SDFH cell has only a QN output, so every hop inverts. A chain of L flops
 returns its input L cycles later, inverted when L is odd, which is the case
-for all eight chains of one block. The pair links ``scan_out`` of
+for chains 0 and 4 of one block. The pair links ``scan_out`` of
 ``u_ispr0`` to ``scan_in`` of ``u_ispr1``, chain by chain, so each of its
 chains has an even length and does not invert. Each link crosses a block
 width over the north edge, so the pair puts a BUFx4f beside the
 ``scan_out`` pin to drive the wire and another beside the ``scan_in`` pin
 to drive the pin, which then sees the edge that the models assume (Input
 slews). The block's own port buffer alone gives the wire a 330 ps edge at
-SS, over the 320 ps limit of a cell input. The chip needs the same for
-every link of the row. A row of four linked the same
-way gives chains of 348 and 8,844 flops. The chain order of each block is in
-the flow's chain report (``reports/scan_chains_cts.txt``), and ``make
-scan_shift`` shifts a pattern through all eight chains of the final netlist.
+SS in release 1.0's pair, over the 320 ps limit of a cell input. The chip
+needs the same for every link of the row. A row of four linked the same
+way gives chains of 348, 8,740 and 8,744 flops. The chain order of each
+block is in the flow's chain report (``reports/scan_chains_cts.txt``), and
+``make scan_shift`` shifts a pattern through all eight chains of the final netlist.
 
 Feeder source
 -------------
@@ -361,9 +361,9 @@ horizontal M8 straps across the whole core, twenty of each rail:
 The grid setting behind them is a width of 1.6 um, a pitch of 10.8 um and an
 offset of 2.0 um (``strap_m8`` in ``flow/settings.tcl``).
 
-Each block draws 101.05 mW at the workload's activity at TT, about 144 mA
-on each rail (the sign-off run of release 1.0, commit 3906746,
-``runs/signoff.csv``), so the row draws about 404 mW. Of each
+Each block draws 100.7 mW at the workload's activity at TT, about 144 mA
+on each rail (the repaired RTL's recorded sign-off run,
+``runs/signoff.csv``), so the row draws about 403 mW. Of each
 block's figure, 54.3 mW is in the seven SRAM macros. Their
 views are typical only, and sign-off adds an estimate of 3 mW to each. The
 grid inside the block was sized for about 8.5 mW in each register file
@@ -380,9 +380,9 @@ block's centre line. The two rails alternate within a column and swap from
 one column to the next, and the pads of each rail stand 43.2 um apart in a
 column, four M8 pitches. Sign-off takes a block's whole current at points on
 its centre line, so the position of the M9 straps against that line matters
-more than their width. With this grid the pair's flow estimates 0.294% on
-VDD and 0.341% on VSS at 101.1 mW a block, and the pair meets its 0.75% up
-to about 220 mW a block (*Elbeuf-ISPR pair*, Power grid and bumps).
+more than their width. With this grid the pair's flow estimates 0.292% on
+VDD and 0.339% on VSS at 100.7 mW a block (its estimate on the placed
+database), and the pair meets its 0.75% up to about 220 mW a block (*Elbeuf-ISPR pair*, Power grid and bumps).
 
 Hand-off views
 --------------
@@ -408,7 +408,9 @@ load on top of the parent's.
 
 The two modes time the ports quite differently, because ``test_mode`` routes
 both resets around their synchronizers and ``scan_en`` is free only in
-shift mode. Some figures of the routed block at SS:
+shift mode. Some figures at SS of the first pass's routed block (route
+stage of commit 294439b, ``runs/views.rst``), which show how far apart the
+modes lie:
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +577,9 @@ Early views
 A model holds one clock-to-output arc for each clock edge, at the latest
 arrival. Its early view (``ispr_ss_early.lib`` and so on) is the same model
 with each clock-to-output and pin-to-pin table moved down to the earliest
-arrival, by up to 115 ps at SS on the functional ``fout_valid``, whose
-earliest and latest paths start at different registers. The pair's stages
+arrival, by up to 115 ps at SS on the functional ``fout_valid`` of the
+first pass's block (``runs/views.rst``), whose earliest and latest paths
+start at different registers. The pair's stages
 that repair hold (``read_timing_corners`` in
 ``flow/pair/timing.tcl``) read it beside the late view with
 ``read_liberty -min``. Sign-off of the pair reads the late view alone, so
@@ -646,10 +649,10 @@ tree had uncommitted changes.
      - extracted parasitics of the final database
      - ``views``
    * - ``ispr.v``
-     - final netlist of logic and SRAMs (106,717 instances)
+     - final netlist of logic and SRAMs (103,572 instances)
      - ``handoff``, from the netlist of ``final``
    * - ``ispr_physical.v``
-     - the same with its 157,796 fillers, decaps and taps
+     - the same with its 164,649 fillers, decaps and taps
      - ``final``
    * - ``constraints/``
      - ``ispr_func.sdc``, ``ispr_shift.sdc``, ``ispr_common.sdc`` and

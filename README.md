@@ -31,92 +31,36 @@ other. The bench runs `qp_accept` and `ref_burst` (and the pair's
 LANES = 2 and, through `make bench-lanes4`, at LANES = 4.
 
 **The block of the repaired RTL is signed off** (the third table below,
-`runs/rtl_repair.rst`). A development chain rebuilt it from synthesis on
+`runs/rtl_repair.rst`). A development chain built it from synthesis on
 the 143.424 um outline from an empty build folder (synthesis to detailed
 route at commit 58e4c85, the ECO stage at commits ddd5b75 and cce6215,
-the router's repair and final stages at commit 6cd6980; each later commit
-changes no input of the stages before it). Its first recorded `signoff
-run` failed `ir` alone: 1.398% of VSS drop at a clock delay buffer on a
-rail that ran 8.6 um from the row's end to its first via, one of four
-such rails that the grid's cut-outs round the SRAMs leave. The
-`grid_fix` stage (commit db187d5) gives those rails the via stacks of the
-straps that stop short of them, and the block's recorded run on its
-output ends **SIGNOFF PASS ispr, 28 passed** (VSS drop 0.504%, setup
-+8.4 ps at SS, hold +0.7 ps at FF). Its `ispr` rows in `runs/signoff.csv`
-are that run's. The hold margin is thin, and the cell count is about
-twice the architecture's estimate.
+the router's repair and final stages at commit 6cd6980, the grid repair
+stage at commit db187d5; each later commit changes no input of the stages
+before it). The block's recorded run ends **SIGNOFF PASS ispr, 28
+passed** (VSS drop 0.504%, setup +8.4 ps at SS, hold +0.7 ps at FF), and
+its `ispr` rows in `runs/signoff.csv` are that run's. The hold margin is
+thin, and the cell count is about twice the architecture's estimate.
 
 The pair on the repaired block ends **SIGNOFF OPEN ispr_pair, 27 passed,
 open only on its `tool:` slack row** (output setup -320.6 ps, hold
 -313.1 ps at SS, counted from the clock edge at the pair's ports), as
 release 1.0's pair did. Its stand-ins pass: flat timing (func SS setup
 +8.4 ps, FF hold +0.7 ps) and timing through the views with budgets from
-the blocks' registers (func SS setup +39.9 ps, FF hold +8.7 ps). The views
-now split an arc by `inst_id` value where the strap moves it by more than
-2 ps (commit 932eab0): the hold of `s_axi_araddr[3]`, whose worst path
-reads the ID word's bit 0, had read 24.6 ps pessimistic in `u_ispr0`.
-With the split, every one of the 7,568 pin checks of the views against
-flat timing lies within 10 ps (-9.6 ps at most). Both levels' rows in
-`runs/signoff.csv` are these recorded runs. Earlier layout figures in the
-first two tables below are of the RTL before the repair, and are kept for
-comparison.
+the blocks' registers (func SS setup +39.9 ps, FF hold +8.7 ps). Every
+one of the 7,568 pin checks of the views against flat timing lies within
+10 ps (-9.6 ps at most). Both levels' rows in `runs/signoff.csv` are
+these recorded runs. Earlier layout figures in the first two tables below
+are of the RTL before the repair, and are kept for comparison.
 
 **Release 1.0** is commit 3906746, the latest release (see Release). Its
 block is signed off on the 143.586 um outline, and its pair is not
 signed off, open only on its `tool:` slack row.
 
-**Toward release 1.1**, the block's outline is 143.424 x 215.46 um, a
-whole number of sites and of the M1, M3, M5 and M7 track pitches, so that
-every copy in the chip's row lands on one grid; the models hold in a
-parent; and the chip gets a bound on the offset between the `clk` and
-`aclk` pins. A development chain rebuilt the block on the new outline from
-the released synthesis, in a clone beside this checkout
-(`runs/outline.rst`):
+**Release 1.1** has not been cut: it waits for a clean `make signoff`
+of the repaired RTL (see Release, which says what it carries).
 
-- the floorplan check's grid items fail on release 1.0's outline and pass
-  on the new one (55.29% at the floorplan);
-- the first rebuild with the released flow missed the clock insertion at
-  SS (`clk` 351.3 ps, `aclk` 375.3 ps, 97.2 ps of skew). The tree stage
-  split large clock gates into strips of the block's full height, and
-  the balancing brought every register up to the latest strip's leaves.
-  It now splits a gate's registers by extent as well as count (latest
-  group before balancing 316.5 ps, against 370.6 ps), and the chain from
-  the tree stage meets the clock check at SS and FF (`clk` 270.7 to
-  338.6 ps, 67.9 ps of skew over both clocks at SS);
-- that chain's recorded `signoff run` ends **SIGNOFF PASS ispr, 28
-  passed**: setup +2.7 ps at SS and hold +2.6 ps at FF (release 1.0:
-  +12.7 and +2.7 ps; both shrink, the setup margin by 10 ps), IR drop
-  0.496% on VSS (release 1.0: 0.886%);
-- the models' feeder inputs carry setup and hold tables over their own
-  slew, so the row's first block, driven by a port buffer, reads them
-  right too (`runs/models.rst`). On the rebuilt pair every one of the
-  7,568 pin checks of the models against flat timing lies within 10 ps
-  (9.8 ps at most, on `scan_en` in shift mode at SS);
-- the pair's flat timing passes in all four runs (func SS setup +2.7 ps,
-  FF hold +2.6 ps), and its recorded sign-off run ends SIGNOFF OPEN on its
-  `tool:` slack row alone (27 passed).
-
-Release 1.1 has not been cut. It now waits for the layout of the repaired
-RTL, and its clean `make signoff` (4 h 41 min for release 1.0 on this
-machine) comes after that chain's recorded runs.
-
-How release 1.0 got there: the block was rebuilt from synthesis with a fix at the
-cause of each miss of the first pass (`runs/rebuild.rst`) and taken
-through its ECO stage (`runs/eco.rst`): a clock ECO for the clock pin slew
-at TT, a latency stage that takes delay buffers out of late clock
-branches, repair of the shift and the functional mode on extracted
-values, each routed with every kept wire held as special wiring, and then
-the router's own repair of the whole block with nothing held
-(`flow/route_fix.tcl`). The tree is built without the tree builder's
-double-spacing rule, which had sent six root clock nets round the
-congested band east of the source SRAMs (367.4 ps of insertion) and kept
-the detailed route at 3 h 19 min and 43 GB (now about 20 minutes and
-17 GB).
-The router's repair stage moves a clock buffer that hangs at the far end
-of a long input wire halfway to its driver, and the final stage keeps
-12 ps of hold between `clk` and `aclk`, since a parent's trees to the two
-clock pins share no path and its derates then add up there (the pair's
-flat hold missed by 2.1 ps before; `runs/eco.rst`).
+The records of how release 1.0 was closed from the first pass are
+`runs/rebuild.rst` and `runs/eco.rst`.
 
 Rows marked "release" come from the release run (commit 3906746,
 `runs/release.rst`): the block's and the pair's sign-off runs and the
@@ -128,8 +72,8 @@ block's whole sign-off runs 3 and 4 of the routed block of commit 294439b
 30,938 um2; release 1.0's outline was 143.586 x 215.46 um, and from
 release 1.1 it is 143.424 x 215.46 um. The RTL is frozen (see RTL freeze
 below). The first table gives release 1.0; the second gives the rebuild on
-the new outline where it differs or adds a target. Every SS and FF timing
-figure in both (setup, hold, the clock trees, the bound between the clock
+the new outline where it differs or adds a target; the third gives the
+repaired RTL's block and pair. Every SS and FF timing figure in the three (setup, hold, the clock trees, the bound between the clock
 pins, the models' port timing) is an estimate on the macros' typical views:
 the kit gives the three SRAM macros only a typical view (0.7 V, 25 C), and
 the block and the pair time them at SS and FF from it with 10% of derate
@@ -190,7 +134,7 @@ in `runs/signoff.csv`) and the project's checks of the same database.
 
 | target (specification) | measured | where it comes from | state |
 |---|---|---|---|
-| block signed off | SIGNOFF PASS ispr, 28 passed (without the grid repair: SIGNOFF FAIL, ir at 1.398%) | recorded sign-off run | met |
+| block signed off | SIGNOFF PASS ispr, 28 passed | recorded sign-off run | met |
 | bit-exact with the C model, including the two repaired faults | bench, coverage and gatesim pass; `qp_accept` and `ref_burst` fail before the repair and pass after it, at LANES = 2 and 4 | bench, gatesim; `make bench-lanes4` | met |
 | about 50,000 cells (estimate) | 97,888 synthesized, 103,565 placed | `synth_cells`, `placed_cells` | measured; the estimate is not met |
 | 1.0 GHz at SS, func | setup WNS +8.4 ps | slack | met (estimate) |
@@ -202,7 +146,7 @@ in `runs/signoff.csv`) and the project's checks of the same database.
 | scan shift, eight chains | 8 chains shift through the final netlist; the broken netlist and the mixed chain fail as they must | `make scan_shift scan_shift_bad scan_chains_bad` | met |
 | block Liberty within 10 ps of the routed block | every port figure within 3.1 ps at SS, 2.6 ps at TT and 2.4 ps at FF in func mode, 1.7, 1.5 and 1.3 ps in shift mode | `make compare_views` | met (estimate) |
 | a bound on the `clk` to `aclk` pin offset for the chip | aclk less clk from -76.7 to +29.7 ps at SS and from -17.2 to +14.7 ps at FF, both modes; the pair's pins: late aclk less early clk -4.0 to -0.9 ps, late clk less early aclk 13.1 to 19.3 ps | `make clock_bound pair_clock_bound` | met (estimate) |
-| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | 0 of 7,568 pin checks over 10 ps, at most -9.6 ps (`u_ispr0/scan_en` hold); before the split by strap value 1 pin at 24.6 ps | `make pair_abutment_compare` | met (estimate) |
+| models within 10 ps of flat timing in a parent, every block pin, SS and FF, both modes | 0 of 7,568 pin checks over 10 ps, at most -9.6 ps (`u_ispr0/scan_en` hold) | `make pair_abutment_compare` | met (estimate) |
 | pair signed off | SIGNOFF OPEN ispr_pair, 27 passed, open on slack (its `tool:` row): output setup -320.6 ps, hold -313.1 ps at SS from the budgets' reference; IR 0.339%, 201.8 mW; flat timing passes (func SS setup +8.4 ps, FF hold +0.7 ps; shift SS +492.9 ps) and so does the run through the views (func SS +39.9 ps, FF hold +8.7 ps) | the pair's recorded sign-off run; `make pair_flat_timing pair_abutment` | open on the `tool:` row, not signed off |
 
 What the sign-off command does not measure is covered by the project's own
@@ -261,8 +205,8 @@ and the feeder inputs' two-slew check tables. Since then it carries the
 repaired RTL, the ECO's split of thin-wire buffer trees, the router's
 repair of both clocks' late branches, the grid repair stage and the
 views' split by strap value. The development chain of the repaired RTL
-meets every target that release 1.1 sets (see State), so what remains is
-the clean `make signoff` itself. Open against release 1.0: the hold
+meets every target that release 1.1 sets (the third table under State),
+so what remains is the clean `make signoff` itself. Open against release 1.0: the hold
 margin (+0.7 ps at FF, from +2.7 ps), the clock pins at TT (59.46 ps,
 from 49.2 ps), the clock skew (67.1 ps, from 55.6 ps), and the pair's
 `tool:` slack row.
