@@ -382,7 +382,7 @@ column, four M8 pitches. Sign-off takes a block's whole current at points on
 its centre line, so the position of the M9 straps against that line matters
 more than their width. With this grid the pair's flow estimates 0.292% on
 VDD and 0.339% on VSS at 100.7 mW a block (its estimate on the placed
-database), and the pair meets its 0.75% up to about 220 mW a block (*Elbeuf-ISPR pair*, Power grid and bumps).
+database, ``runs/rtl_repair.rst``, The pair on the repaired block), and the pair meets its 0.75% up to about 220 mW a block (*Elbeuf-ISPR pair*, Power grid and bumps).
 
 Hand-off views
 --------------

@@ -272,10 +272,12 @@ of M8 on either side.
 
 Narrower or wider straps give about the same, so we keep the widest that
 repeats exactly. The power grid stage writes 1,080 feed points for VDD and
-1,125 for VSS. The flow's estimate (below) then reads 0.294% on VDD (2.06 mV
-in ``u_ispr0``) and 0.341% on VSS (2.38 mV in ``u_ispr1``), and spread
-current reads 0.27% on both. The drop grows with the blocks' power, so the
-pair meets its 0.75% up to about 220 mW a block.
+1,125 for VSS. On the pair of the repaired RTL's block at 100.7 mW a block
+(``runs/rtl_repair.rst``, The pair on the repaired block) the flow's
+estimate (below) reads 0.292% on VDD (2.05 mV in ``u_ispr1``) and 0.339%
+on VSS (2.37 mV in ``u_ispr1``), and current spread along the M8 pins read 0.27% on both in the grid's record
+(``runs/pair_ir.rst``, at 101.1 mW a block). The drop grows with the
+blocks' power, so the pair meets its 0.75% up to about 220 mW a block.
 
 Drop estimate in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~

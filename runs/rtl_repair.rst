@@ -267,10 +267,12 @@ The project's own checks on the final database all passed:
    * - check
      - result
    * - ``check_vt_final``
-     - 8.6% SLVT of 103,565 cells
+     - 8.6% SLVT of 103,565 cells (164,649 fillers, decaps and taps left
+       out)
    * - ``scan_shift``, and the bad inputs of ``scan_shift_bad`` and
        ``scan_chains_bad``
-     - pass, and the bad inputs fail as they must
+     - pass: chain 0 of 87 ``aclk`` flops, chains 1 to 7 of 2,186 ``clk``
+       flops (chain 4 of 2,185); the bad inputs fail as they must
    * - ``views``, ``xcheck``, ``floorplan_check``
      - pass
    * - ``clock_check`` at SS, both modes
@@ -484,6 +486,10 @@ OPEN ispr_pair, 27 passed, open: slack**, on its ``tool:`` row alone
    * - IR drop, power
      - pass
      - 0.339% (2.37 mV), 201.8 mW
+   * - the flow's drop estimate on the placed pair (``make pair_ir``,
+       ``reports/ir_place.txt``), VDD / VSS, each block at 100.7 mW
+     - not read
+     - 0.292% (2.05 mV) / 0.339% (2.37 mV), both in ``u_ispr1``
    * - ``make pair_flat_timing``, func SS setup / hold, FF hold
      - +8.4 / +12.6, +0.7 ps
      - +8.4 / +12.7, +0.7 ps
@@ -501,6 +507,7 @@ OPEN ispr_pair, 27 passed, open: slack**, on its ``tool:`` row alone
 The block's ``compare_views`` on the new views read at most 3.1 ps
 (func SS), and ``make clock_bound`` gives ``aclk`` less ``clk`` from
 -76.7 to +29.7 ps at SS and from -17.2 to +14.7 ps at FF, in both modes.
-``make handoff`` wrote the hand-off of this block. The -9.6 ps on
+``make handoff`` wrote the hand-off of this block (``ispr.v`` of 103,572
+instances, the 103,565 cells and the seven SRAMs). The -9.6 ps on
 ``scan_en`` lies close to the 10 ps limit, as it did on the earlier
 rebuild.
